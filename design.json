@@ -1,0 +1,40 @@
+{
+  "top": "waxwing",
+  "files": [
+    "rtl/waxwing_reset_sync.v",
+    "rtl/waxwing_clock_gate.v",
+    "rtl/waxwing_sram.v",
+    "rtl/waxwing_window_match.v",
+    "rtl/waxwing_axi_regs.v",
+    "rtl/waxwing_ingress.v",
+    "rtl/waxwing_scoreboard.v",
+    "rtl/waxwing_queue_table.v",
+    "rtl/waxwing_order_control.v",
+    "rtl/waxwing_write_buffer.v",
+    "rtl/waxwing_egress.v",
+    "rtl/waxwing_response.v",
+    "rtl/waxwing.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "axi_clk", "period_ns": 2.352, "target_ns": 2.352}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "waxwing_tb",
+    "files": ["model/waxwing_reference.sv", "tb/waxwing_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/waxwing_reference.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Reconfigurable TCAM for OpenFlow Packet Processing", "NAND-NOR TCAM Circuit Project Report"]}
+}
