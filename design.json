@@ -17,24 +17,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "axi_clk", "period_ns": 2.352, "target_ns": 2.352}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "waxwing_tb",
-    "files": ["model/waxwing_reference.sv", "tb/waxwing_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/waxwing_reference.sv",
+      "tb/waxwing_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=fence",
+      "+test=windows",
+      "+test=backpressure",
+      "+test=review",
+      "+test=second_review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/waxwing_reference.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Reconfigurable TCAM for OpenFlow Packet Processing", "NAND-NOR TCAM Circuit Project Report"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Dynamic Reconfigurable Ternary Content Addressable Memory for OpenFlow-Compliant Low-Power Packet Processing",
+      "NAND-NOR TCAM Circuit Project Report"
+    ]
+  }
 }

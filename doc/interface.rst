@@ -38,8 +38,8 @@ its clock after the pin falls and leaves it two or three cycles after the pin
 rises. Every ready and valid output of a domain is 0 while that domain is in
 reset, so no port accepts or offers a transfer while the logic behind it is in
 reset. A transfer accepted in the cycles between the pin falling and the logic
-entering reset is lost. The clocks must run for at least four ``clk`` cycles
-with a reset low.
+entering reset is lost. A reset must stay low for at least four cycles of its
+own clock, with the clocks running.
 
 A core reset alone (``rst_n``) clears the scoreboard, the write buffer, the
 queues, the source counters, the fence bits, the hold queue, the egress and
@@ -436,3 +436,17 @@ Scan
 
 Both are 0 in functional operation. In shift mode both clock ports carry the
 100 MHz tester clock.
+
+Revision B1
+-----------
+
+Revision B1 is a metal-only respin of A0 with two changes. Everything else on
+this page holds for both revisions.
+
+* A load forwards only from a pending write with its own source tag. A load
+  whose youngest covering write has another source tag waits until that write
+  has been granted to egress, and then leaves on egress with data 0, like a load
+  whose write does not cover it. ``CROSS_SOURCE_FORWARDS`` then stays at 0.
+* ``STATUS`` bit 7 (``FENCE_WHILE_FULL``) is set when a fence passes its order
+  point while every scoreboard entry is in use. It is a sticky W1C bit like the
+  others.

@@ -1,0 +1,10 @@
+Waxwing-OE
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

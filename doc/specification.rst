@@ -1,0 +1,840 @@
+Specification
+=============
+
+Waxwing-OE orders the memory traffic of one scale-up NIC port. Requests come
+in from the accelerator side on the west edge, one 64-byte read, write or fence
+a cycle, and leave for the transaction layer on the east edge. On the way, a
+scoreboard tracks every pending write by destination and 64-byte block. A load
+that hits a covering write is answered from the write buffer and never leaves
+the port, and every other request is released in the order that its address
+window asks for. Acknowledgments of writes come back from the transaction layer
+and release the fences of their sources.
+
+What is seen at the ports (headers, outcomes, ordering, registers) is specified
+in *Interface*. This page describes how the block is built to meet it. Figures
+marked as estimates are first-cut figures, and the measured ones will follow
+in the run records under ``runs/`` as the flow reaches them.
+
+Levels and clocks
+-----------------
+
+The block is one level, ``waxwing``, hardened flat. It is about 50,000
+instances, the scoreboard talks to every other unit in the same cycle, and the
+B1 respin has to edit one routed database, so a hierarchy would buy nothing.
+Its sign-off configuration is ``signoff/waxwing.toml``, which includes the
+specification's limits in ``signoff/waxwing.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Drives
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - every flop and macro except the AXI4-Lite channel registers
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 2.352 ns (425 MHz)
+     - 10 ns
+     - the AXI4-Lite channel registers
+
+``axi_clk`` is made outside the block by dividing the source of ``clk`` by two,
+so each rising edge of ``axi_clk`` lines up with a rising edge of ``clk`` at the
+pins. Both clocks are declared with their edges at 0, and the crossing between
+them is timed as an ordinary synchronous path. The clock-tree stage balances the
+two trees against each other at the crossing registers. The 2.352 ns period is
+exactly twice 1.176 ns, which is the 425 MHz of the requirements rounded to the
+picosecond.
+
+There are two modes. In ``func`` the block runs at speed with ``scan_enable``
+and ``scan_mode`` at 0. In ``shift`` both clock ports carry the 100 MHz tester
+clock, ``scan_enable`` and ``scan_mode`` are 1, and only the scan ports have
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Margins
+   * - setup
+     - SS, 0.63 V, 100 C
+     - 35 ps uncertainty, 5% OCV on cells and wires, 10% on the macros
+   * - hold
+     - FF (and SS)
+     - 10 ps uncertainty, same derates
+   * - power and IR drop
+     - TT
+     - macros at 2 mW each
+
+The register-file macros have only a typical timing view, so their paths get
+the wider 10% derate, and every figure that rests on a macro path is an
+estimate until a corner view exists.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite channel
+registers. Both are active low and asynchronous at the pins. Each one goes
+through a two-flop synchronizer (``waxwing_reset_sync``) clocked by its own
+domain, and the synchronizer samples the pin on assertion as well as on
+release. The domain therefore enters and leaves reset on a clock edge, two or
+three cycles after the pin moves. We synchronize the assertion too because an
+asynchronous assertion reaches the D inputs of synchronous-reset flops at
+different times. In the AXI domain that can load a request flag without its
+address, and the core, which is not in reset, would then apply a wrong register
+write. With a registered reset every reset path is an ordinary timed path.
+
+All other flops use a synchronous, active-high reset from their domain's
+synchronizer (``core_reset`` on ``clk``, ``axi_reset`` on ``axi_clk``), or no
+reset at all when their contents are qualified by a valid bit. ASAP7 has no
+scan flop with an asynchronous reset, and this keeps every flop but the four
+synchronizer flops on a scan chain. In ``scan_mode`` the synchronizer is
+bypassed and the reset pin drives its domain directly.
+
+A synchronous-reset ready flop would still show 1 at the edge that resets the
+logic behind it. Every ready and valid output is therefore the AND of its port
+flop and the inverted reset of its domain, one gate before the pin. The AXI
+readies (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are also gated
+with the core reset, since the register file behind them is on ``clk``. The
+core reset reaches several thousand flops within one ``clk`` cycle, so it gets
+its own buffer tree from the synchronizer.
+
+A reset of one domain alone behaves as follows. The port view is given in
+*Interface*, under Clocks and resets.
+
+* A core reset clears all core state, including the window entries, the source
+  counters and the status register. Acknowledgments that arrive during it are
+  dropped. The AXI side keeps running with its readies held at 0. It answers
+  every access that it had accepted and not yet answered with exactly one
+  ``SLVERR`` response, and drops any reply that the core sends for such an
+  access after the reset. This keeps the AXI4-Lite master from waiting for ever
+  on a read or write response that the core has forgotten.
+* An AXI reset clears only the channel registers (held address, held data,
+  pending responses). The register file and the traffic are untouched. A
+  register write that the core had already received as a strobe is applied.
+
+The transaction layer must be reset together with the core, because an
+acknowledgment of a write sent before the reset looks exactly like a new one.
+If one arrives anyway, the source counter clamps at zero and sets
+``UNDERFLOW`` rather than wrapping.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - State
+   * - ingress skid and decode
+     - ``waxwing_ingress``
+     - two 608-bit skid entries at the west pins, the eight-entry hold queue
+   * - window matcher
+     - ``waxwing_window_match``
+     - 16 windows of 44-bit value, 44-bit mask, class and enable
+   * - scoreboard
+     - ``waxwing_scoreboard``
+     - ``SCOREBOARD_ENTRIES`` entries of 48-bit key, 7-bit slot index, 16-bit
+       dword mask, 6-bit source tag and valid
+   * - write buffer
+     - ``waxwing_write_buffer``
+     - 8 data and 2 header macros (128 slots), free list, 128 x 7-bit link
+       array, 128-word entry-number array
+   * - destination queues
+     - ``waxwing_queue_table``
+     - ``SCOREBOARD_ENTRIES`` queues of destination, head, tail and valid
+   * - ordering and fence control
+     - ``waxwing_order_control``
+     - 64 source counters of 10 bits, 64 fence bits
+   * - egress arbiter and path
+     - ``waxwing_egress``
+     - round-robin pointer, four-entry load FIFO, four-entry credited buffer at
+       the east pins
+   * - forward response path
+     - ``waxwing_response``
+     - credited buffer of at least two entries at the west pins
+   * - AXI4-Lite registers
+     - ``waxwing_axi_regs``
+     - channel registers on ``axi_clk``, register file and window shadow on
+       ``clk``
+   * - wrappers
+     - ``waxwing_sram``, ``waxwing_clock_gate``, ``waxwing_reset_sync``
+     - macro, ICG and reset synchronizer cells
+
+``SCOREBOARD_ENTRIES`` is the one sizing parameter. It defaults to 32, may
+be set from 24 to 40, and is chosen by trial synthesis before the RTL freeze.
+Fewer entries raise the stall rate but do not change the throughput. Entry
+numbers are 5 bits wide up to 32 entries and 6 bits above.
+
+The requirements list an age matrix in the scoreboard. We do not build one. The
+scoreboard keeps exactly one entry for each key, holding the youngest pending
+write, so two entries never match the same key. Order between writes lives in
+the destination queues, and order between a load and a write is fixed at the
+egress grant. The one age relation left (a write against an older load to its
+block) is found by comparing the write's key with the load FIFO. No case needs
+a matrix, and synthesis would remove one that decides nothing. The message
+model keeps an age matrix for its checker only, and its invariant "grant
+needs no age order" states that no request the arbiter can grant has an older
+conflicting request still waiting.
+
+Pipeline
+--------
+
+A request takes one stage a cycle. The stages are named I, D and S, and loads
+and writes then continue on the forward path or to egress.
+
+I (ingress)
+   The two-entry skid at the west pins accepts at most one request a cycle.
+   ``req_ready`` comes straight from a flop, and the skid absorbs the request
+   that arrives in the cycle in which the pipeline stalls.
+
+D (decode)
+   A write takes a slot from the free list, and its 512 data bits are written
+   into the eight data macros at the end of D. The window matcher's first stage
+   runs here (see Window match).
+
+S (scoreboard)
+   The 48-bit key (destination and address bits [43:6]) is compared with every
+   scoreboard entry and every load in the load FIFO. The hits are reduced to
+   one entry, whose fields decide hold or forward, and the entry is updated or
+   allocated, all in this cycle, so that the next request sees the write. The
+   matcher's second stage gives the class. A write appends its slot to its
+   destination's queue (link and tail), records its entry number beside its
+   link, and writes its header and class into the two header macros. A load
+   that misses goes to the load FIFO. A load that hits a covering youngest
+   write takes a response credit and is forwarded. A fence whose source has
+   unacknowledged writes sets that source's fence bit and retires. A request of
+   a source whose fence bit is set, or that still has requests in the hold
+   queue, is parked in the hold queue.
+
+Forward
+   The forward read reaches the data macros two cycles after S, and the data
+   lands in the response buffer. Without an egress read competing for the read
+   port, a forwarded load appears on ``rsp_valid`` at most 7 cycles after it
+   was accepted.
+
+Egress
+   Each cycle the arbiter makes at most one grant, and only while it holds a
+   credit of the east buffer. The buffer has four entries because the loop
+   from a grant to the return of its credit is four cycles, and a shallower
+   buffer halves the rate. Destination queues are served in round robin. A
+   queue is ready when it is not empty and the data write of its head has
+   finished. When loads and writes both wait, the load FIFO takes every other
+   grant. A granted write reads its data and header, which land in the east
+   buffer, and from the grant on every transfer stays in order to the east
+   pins. When a forward and an egress read want the data macros in the same
+   cycle, they take turns.
+
+Holds
+~~~~~
+
+A hold stops its stage and, through the clock-gate enables, every stage behind
+it. Nothing is dropped while a stage holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Held request
+     - Released when
+   * - D
+     - a write, with the free list empty
+     - a slot returns
+   * - S
+     - a load whose youngest pending write does not cover it
+     - that write is granted
+   * - S
+     - a load that misses, with the load FIFO full
+     - a load is granted
+   * - S
+     - a load to be forwarded, with no response credit
+     - ``rsp_ready`` returns a credit
+   * - S
+     - a write to a new key, with the scoreboard full
+     - an entry is released
+   * - S
+     - a write whose key matches a load still in the load FIFO
+     - that load is granted
+   * - S
+     - a write whose source counter is at 1023
+     - an acknowledgment lowers the counter
+   * - S
+     - a request that must be parked, with the hold queue full and its head
+       not clear
+     - the head's source is clear (then the two are exchanged, below)
+
+Fences and the hold queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fence never stalls the stream. It retires in S into its source's fence bit,
+and later requests of that source are parked in the eight-entry hold queue
+while the other sources keep flowing. A source is clear when its fence bit is
+0. The head of the hold queue re-enters S ahead of new input as soon as its
+source is clear. Three rules keep the queue correct:
+
+* A head whose source has a fence in S in this cycle is not clear. The fence
+  bit is only set at the end of that cycle, so without this rule a request
+  parked behind a second fence of the same source would pass it.
+* A request that has left the hold queue is never parked again. It may still
+  hold in S for any of the reasons above.
+* When the hold queue is full, its head is clear, and S holds a request that
+  must be parked, the two are exchanged in one cycle. The head enters S and the
+  held request takes the freed place at the tail. Without the exchange neither
+  request can ever move, and the port stops for every source.
+
+For example, source 5 has one unacknowledged write, then sends a fence and
+nine loads. The fence sets the fence bit, eight loads fill the hold queue, and
+the ninth holds in S. When the acknowledgment arrives, the first load enters S
+and the ninth takes the tail, so the loads still leave in arrival order.
+
+Ordering rules
+--------------
+
+These are the rules by which the implementation meets the ordering in
+*Interface* (Ordering, Fences, Windows). The testbench checks the port view on
+every run, and the protocol models check the rules themselves.
+
+#. A request's order point is its pass through S. A request that was parked is
+   ordered when it re-enters S.
+#. Writes to one destination leave in the order in which they passed S, for
+   every class. Relaxed order only permits reordering, so keeping relaxed and
+   posted writes in order is allowed, and it saves a second queue structure.
+#. A load never leaves before an older write to its block, and a write never
+   leaves before an older load to its block. The first is kept by the hold on
+   a non-covering hit and the second by the hold on a load-FIFO match, and
+   both are settled at the egress grant.
+#. A scoreboard entry is released in the grant cycle of its youngest write,
+   found through the entry-number array, and only if this cycle's S update has
+   not made a newer write its youngest. A queue that a grant empties in the
+   cycle of an append stays valid, with the appended slot as its head and
+   tail. In both cases the S update wins.
+#. A load forwards only from the youngest pending write of its block, and only
+   when that write's dword mask covers the load's. In B1 the source tags must
+   also be equal.
+#. A fence holds its own source, and no other, until that source's counter is
+   zero. The counter rises when a write of that source passes S and falls by
+   each acknowledged count, for every class, posted included. It clamps at zero
+   and then sets ``UNDERFLOW``. A fence whose counter is already zero retires
+   with no effect.
+#. A slot returns to the free list only after its egress read, and after every
+   forward decided up to and including its grant cycle has read the data
+   macros. A fixed delay after the egress read is not enough, because a
+   forward can be pushed back by read-port alternation while a new write
+   already overwrites the slot.
+#. Every request is matched against one version of each window (see Window
+   match).
+#. A register write from AXI4-Lite takes effect at exactly one ``clk`` edge,
+   and an event that sets a sticky bit wins over a clear in the same cycle.
+
+Memories
+--------
+
+All ten macros are ``fakeregfile_128x64`` from the ASAP7 platform (8.36 x 33.6
+um, one read and one write port, 128 words of 64 bits). We use them only
+through ``waxwing_sram``. The platform's simulation model does not match the
+macro's ports, so the project keeps its own model with exactly the LEF and
+Liberty pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents of each of the 128 words
+   * - ``u_data_slice_0`` to ``u_data_slice_7``
+     - write data bits [64k+63:64k] for slice k
+   * - ``u_header_0``
+     - header bits [63:0]
+   * - ``u_header_1``
+     - header bits [95:64], the applied class and spare bits
+
+Both clock pins of every macro are on ``clk`` and the write mask is tied high.
+A read returns the word from before the clock edge at which it is issued, and
+the data holds until the next read. The design never reads a slot in the cycle
+in which it is written. Data is written at the end of D and headers at the end
+of S, and a queue only becomes ready once both writes have finished. The
+Liberty view gives 218 ps from clock to data and 50 ps of setup and of hold, at
+the typical corner only.
+
+Window match
+------------
+
+The matcher compares the 44-bit address with 16 ternary windows and picks the
+first match. It is split over D and S in the way that the two-stage ternary
+match of the reference documents splits a long search word. In Chen et al.,
+*Dynamic Reconfigurable Ternary Content Addressable Memory for
+OpenFlow-Compliant Low-Power Packet Processing* (IEEE Transactions on Circuits
+and Systems, 2016), Section III.B (Hybrid-Pipelined TCAM in OpenFlow
+Operations) and Section III.C (Analysis of Hybrid-Pipelined TCAM), a short
+NAND-type pre-search filter is registered and only the words that pass it
+evaluate the long NOR-type compare in the next cycle. The *NAND-NOR TCAM
+Circuit Project Report*, Section III (Circuit Design, parts c and e), builds
+the same pipeline between its NAND and NOR arrays.
+
+We use the idea for timing rather than power. In D, the first stage compares
+address bits [43:36] of every enabled window and registers a 16-bit pre-hit
+vector. In S, the second stage compares the remaining bits of the windows
+whose pre-hit is set, picks the lowest matching window and gives its class.
+A window class of 0 is taken as ordered, and a request with no matching window
+is ordered. A request's own class in header bits [79:78], when not 0, overrides
+the window.
+
+Software writes a window through a shadow and a commit (registers in
+*Interface*). The commit applies the whole window at one ``clk`` edge. A
+request that sits between the two stages at that edge has the committed
+window's pre-hit bit forced to 1, so it is fully compared against the new
+version. A request that re-enters S from the hold queue gets an all-ones
+pre-hit vector. Every request is therefore matched against exactly one version
+of every window, the one in force when it passes S.
+
+Floorplan
+---------
+
+Data flows from west to east, and the floorplan follows it. The outline is set
+once the RTL is frozen, so that the frozen netlist (standard cells as
+synthesized, before scan, taps, spares and buffering, plus the macros) fills
+52% of the core. The entry count must therefore be chosen first.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - First cut
+     - Basis
+   * - synthesized cells
+     - 6,400 um2 (estimate)
+     - the size table below
+   * - macros
+     - 2,809 um2
+     - 10 x 8.36 x 33.6 um
+   * - core area
+     - 17,710 um2
+     - (6,400 + 2,809) / 0.52
+   * - core height
+     - 180 um
+     - a column of five macros (168 um) and a 12 um strip at the south edge
+   * - core width
+     - 98.4 um
+     - core area / height
+
+The height comes from the macros and the west pins. Five macros stacked flush
+with the north edge take 168 um and leave a strip of about 12 um at the south
+edge for the AXI4-Lite block, the clock and reset entry and the scan ports.
+The width then follows from the area. The measured outline will be given in the
+freeze record under ``runs/``.
+
+Placement of the first cut adds scan flops (about 0.07 um2 more for each of
+about 15,350 flops), the clock tree, buffers, taps and spares, so we expect
+about 8,300 um2 of placed cells and an overall utilization near 63%
+(estimate).
+
+Pins
+~~~~
+
+The west edge carries the request and forward-response ports, the east edge
+the egress and acknowledgment ports, and the south edge the AXI4-Lite, clock,
+reset and scan ports. The north edge has no pins. Pins on the west and east
+edges use the horizontal layers M4 and M6, and pins on the south edge the
+vertical layers M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Usable length
+     - Tracks
+     - Share
+   * - west
+     - 1,220
+     - 180 um
+     - 3,750 (M4, 48 nm) + 2,812 (M6, 64 nm)
+     - 19%
+   * - east
+     - 643
+     - 155 um (none beside the keep-out)
+     - 3,229 + 2,421
+     - 11%
+   * - south
+     - 144
+     - 98 um
+     - 2,050 (M5, 48 nm) + 1,537 (M7, 64 nm)
+     - 4%
+
+On the west edge the data bits are ordered by slice, so that slice k of
+``req_data`` and ``rsp_data`` sits at the height of the macro row that holds
+it. One macro row carries the pins of two slices (256 data pins in 33.6 um,
+against 1,225 tracks on M4 and M6, or 21%), and the header row carries the
+192 header pins and the handshakes.
+
+Macros
+~~~~~~
+
+The ten macros form two columns of five, back to back, flush with the north
+edge. The west edge of the west column is at about 60% of the core width
+(x = 59.0 um), which puts the columns between 59.0 and 75.8 um.
+
+* The west column holds ``u_header_0`` and slices 0 to 3 in R0, with its pins
+  facing west towards the logic.
+* The east column holds ``u_header_1`` and slices 4 to 7, mirrored (MY) so that
+  its pins face east.
+* The header pair is the top row, and slices k and k+4 share a row below it.
+
+Each macro has its 210 signal pins on M4 along 31.8 um of one long edge, one
+pin every three M4 tracks. The back-to-back edges carry no pins, so the two
+columns need no channel between them.
+
+We put the columns at 60% of the width, not in the middle, because most of the
+logic is west of them. About 80% of the cells (the skids, scoreboard, matcher,
+queue table, fence control and response buffer) belong west of the columns,
+and the east region holds the east column's read capture, the east buffer and
+the acknowledgment input. With the synthesized area this gives the following
+first cut (estimate), against an average of 44% over all free rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area
+     - Cells
+     - Density
+   * - west of the columns
+     - 59.0 x 180 = 10,620 um2
+     - 5,120 um2
+     - 48%
+   * - east of the columns
+     - 22.6 x 180 less the keep-out = 3,570 um2
+     - 1,280 um2
+     - 36%
+
+With the columns in the middle, the same cells put the west region near 60%
+and the east region under 20%. The first placement record will report the
+measured density by region.
+
+Crossing over the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro obstructions cover M1 to M4, and M8 and M9 carry power, so M6 is
+the only horizontal signal layer over the columns. Signals that cross them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Nets (estimate)
+   * - write data for slices 4 to 7
+     - 256
+   * - header 1 write data
+     - 35
+   * - slices 0 to 3 and header 0 read data to the east buffer
+     - 320
+   * - slices 4 to 7 read data to the response buffer
+     - 256
+   * - east column addresses and enables
+     - about 30
+   * - total
+     - about 900
+
+The columns are 168 um tall, which gives 2,625 M6 tracks, so the crossing uses
+about a third of them. For this reason we keep power straps off M6 over the
+macros.
+
+Keep-out
+~~~~~~~~
+
+The chip's process and thermal monitor needs a 20 x 25 um area at the
+northeast corner of the die. Taking the die and core edges as equal (the worst
+case), it covers x from 78.4 to 98.4 um and y from 155 to 180 um. The row
+segments under it are cut before tap cells and the grid are built, so no
+endcap, filler or rail lands there. It also carries a placement blockage and a
+routing blockage on M1 to M3, and no east pin lies beside it. M4 to M7 may
+cross it.
+
+The keep-out pinches the east region at the top. Between the east column and
+the keep-out there is a channel of about 2.6 um (first cut), beside most of
+the pin face of ``u_header_1``. That is why the header macro, with the fewest
+used data pins, sits in the top row. Its write-mask tie cells fit in the
+channel, and its other wires leave on M4 over the keep-out and turn down on
+M5 and M7 to cells below it. The floorplan check in CI will hold the placed design
+to these rules (``scripts/check_floorplan``).
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, vertical straps on M5 and M7, and a
+mesh on M8 and M9 that carries the block's power pins. No signal routes on M8
+or M9. The M5 straps also run over the macros and reach the macros' M4 power
+pins, which span their full width. M6 gets no straps over the macros because
+the crossing signals need its tracks.
+
+Static IR drop must stay within 3% per rail (VDD and VSS each), measured from
+the M8 and M9 pins, with every macro taken at 2 mW. At the TT supply of 0.70 V
+this is 21 mV, and the ten macros alone draw about 29 mA (2.9 mA each). The
+cell power comes from the activity of the workload run at TT. The block is
+flat, so the 3% is not shared with a lower level, but the chip's drop to these
+pins adds to it.
+
+Timing plan
+-----------
+
+The S stage is the tight loop. The key is broadcast to every scoreboard entry
+and the load FIFO, compared, reduced to one entry, and that entry's fields
+decide hold, forward and the update enables, all within one cycle. We expect
+about 600 ps for it at SS with OCV and uncertainty (estimate). The budget is
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - ``clk`` period
+     - 1,176
+   * - setup uncertainty
+     - -35
+   * - LVT flop clock to Q and setup at SS (estimate)
+     - -100
+   * - 5% OCV on clock and data paths (estimate)
+     - -50
+   * - left for logic and wires
+     - 991
+   * - reserve for B1 on the forward and hold paths
+     - -150
+   * - left on those paths
+     - 841
+
+The hold from S fans out to the earlier stages as clock-gate enables, so it
+must also meet the setup of the ICG enable pins. Flops and clock buffers are LVT, and
+SLVT is used on critical paths only, within 35% of cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays of the requirements are counted from the mean clock
+arrival at the port registers, so the clock tree's insertion delay is not
+charged to the ports. Only the skew between port registers is. Every port has
+a register next to its pin, with nothing between them but a buffer (and the
+reset gate on ready and valid outputs), so the budgets below have a large
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``req_*``, ``rsp_*``
+     - west
+     - ``clk``
+     - 470 ps in and out
+     - 1,176 - 470 - 35 = 671 ps
+   * - ``egr_*``, ``ack_*``
+     - east
+     - ``clk``
+     - 590 ps in and out
+     - 1,176 - 590 - 35 = 551 ps
+   * - ``s_axi_*``
+     - south
+     - ``axi_clk``
+     - 1,060 ps in and out
+     - 2,352 - 1,060 - 35 = 1,257 ps
+   * - ``scan_*``
+     - south
+     - tester clock (``shift``)
+     - 1,060 ps in and out
+     - 10,000 - 1,060 - 35 = 8,905 ps
+
+The AXI4-Lite ports are timed against ``axi_clk`` itself, so the chip sees the
+divided clock at the boundary. Inputs have a minimum external delay of 0, so
+each input path must also cover the port register's hold and the 10 ps hold
+uncertainty.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The macro clock pins are taken out of the tree builder's balancing and tapped
+from the register tree about 60 ps early. The macros need 50 ps of hold (55
+ps with the 10% derate) plus 10 ps of uncertainty after their clock edge. An
+LVT flop at FF has 30 to 60 ps from clock to Q. With the macro clock on time,
+about 800 macro inputs would each need three to five hold buffers. With the
+clock 60 ps early, the requirement falls to about 5 ps after the launching
+flop's edge, which its clock to Q alone meets. The write paths give up those
+60 ps from several hundred of slack, and the read paths gain them. The target
+is set in the clock-tree stage and checked at FF in both modes. The clock-tree
+and routed run records will report hold at the macro pins and the number of hold
+buffers.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in ``constraints/`` carries its reason. The reset pins are
+asynchronous, so their path into the first synchronizer flop has a maximum
+delay that keeps the wire from the south pins short, and no hold check.
+Everything after that flop is timed. In ``func``, ``scan_enable`` and
+``scan_mode`` are held at 0 by case analysis, and the scan data ports are not
+timed because the chains are idle. They are timed in ``shift``.
+
+Test
+----
+
+The block has full scan. Chains are stitched by location after global
+placement and connect ``scan_in[n]`` to ``scan_out[n]`` for 16 chains. The
+``axi_clk`` flops (about 150, estimate) are on their own chain, so no chain
+crosses between the two clock trees. The other 15 chains share the ``clk``
+flops, about 15,500 with the spare flops, or about 1,040 a chain (estimate).
+One load takes about 10.4 us at 100 MHz.
+
+The four flops of the two reset synchronizers are the only non-scan flops.
+``scan_mode`` bypasses the synchronizers, so the reset pins reach the flops
+directly in every test mode. Clock gates are ICG cells
+(``ICGx1_ASAP7_75t_L``) behind ``waxwing_clock_gate``, with their test enable
+on ``scan_enable``, so every gated flop is clocked while shifting. A scan
+shift simulation is run through every chain.
+
+Spare cells
+-----------
+
+Spare groups are placed after global placement on a regular grid, so that
+every placed cell has a group within 25 um. A group is about 2.77 um2 by the
+library's cell sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - scan flop (``SDFHx1``)
+     - 4
+   * - ``NAND2``, ``NOR2``, ``AOI22``, ``OAI22``, ``XNOR2``
+     - 2 each
+   * - ``INV``
+     - 4
+   * - ``TIEHI``, ``TIELO``
+     - 1 each
+
+The ASAP7 library has no 2:1 multiplexer cell, so a multiplexer is built from
+an ``AOI22`` and an inverter. Spare inputs are tied. The spare flops are on
+``clk`` leaves and on the scan chains, like every other flop.
+
+Spares must be at least 2% of the placed cell area, about 8,300 um2 by
+estimate, so at least 170 um2 or 62 groups. A 20 um grid gives only 45 groups
+(125 um2) on this core. We use a 15 um grid, 7 columns by 12 rows, or 84 groups (233 um2, about
+2.7% by estimate). A cell at the centre of a grid square is then 15 um from a
+group along the route. Sites that fall on a macro or the keep-out move to the
+nearest free rows, at most 8.4 um sideways for the macro columns. The spare
+script will measure the area share and the worst distance after placement.
+
+Revision B1
+-----------
+
+B1 is a metal-only respin of the routed A0 database with two changes:
+
+#. A load forwards only from a pending write with its own source tag. A hit on
+   a covering write of another source holds the load in S like a non-covering
+   hit, until that write is granted, and the load then leaves on egress.
+   ``CROSS_SOURCE_FORWARDS`` therefore stays at 0.
+#. ``STATUS`` bit 7 becomes a sticky, write-one-to-clear bit that is set when a
+   fence is in S while the scoreboard is full.
+
+Each change is at most 30 gates, built only from spare and tie cells. No
+instance is added, moved or resized, and only routing and via layers change.
+Each change is a script on the routed A0 database, with the RTL change as a
+patch in ``eco/``, and is proved equivalent to the patched RTL. B1 has its own
+sign-off configuration with the same limits and a ``[frozen]`` table, and a
+script checks that every instance's master, location and orientation in B1
+match A0.
+
+A0 is built so that both changes fit:
+
+* The scoreboard already computes whether the youngest write's source tag
+  equals the load's. A0 counts forwards between different sources with it, so
+  the signal exists in the netlist. B1 gates the forward with it and adds the
+  hold.
+* ``STATUS`` bit 7 is reserved and reads 0 in A0. The fence-in-S and
+  scoreboard-full signals already exist, and the bit's flop comes from a spare
+  group.
+* The nets below are kept as single-driver nets through synthesis and repair
+  (``keep`` and ``dont_touch``), and every consumer of each is fed from that
+  one net, so there is a single place to cut.
+* Paths through the forward decision and the S hold keep at least 150 ps of
+  setup slack in A0, room for one spare gate level and its detour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Meaning
+     - B1 use
+   * - ``forward_s``
+     - a load in S is forwarded in this cycle
+     - gated with ``same_source_s``
+   * - ``same_source_s``
+     - the youngest write's source tag equals the load's
+     - gates the forward, feeds the hold
+   * - ``hold_s``
+     - the S stage holds
+     - takes the cross-source hold
+   * - ``fence_in_s``
+     - a fence is in S in this cycle
+     - sets bit 7
+   * - ``scoreboard_full``
+     - no free scoreboard entry
+     - sets bit 7
+   * - ``status_write_strobe``
+     - the one-cycle ``clk`` strobe of a ``STATUS`` write
+     - clears bit 7
+   * - ``status_bit7_read_select``
+     - the read select of ``STATUS`` for bit 7
+     - returns bit 7
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops (estimate)
+     - Cells (estimate)
+   * - skids, buffers and pipeline registers
+     - 5,500
+     - 11,000
+   * - window matcher
+     - 1,550
+     - 4,500
+   * - scoreboard (32 entries)
+     - 2,500
+     - 8,500
+   * - queues, links, entry numbers, free list
+     - 2,600
+     - 5,500
+   * - source counters, fence bits, hold queue
+     - 1,600
+     - 5,000
+   * - egress arbiter, load FIFO
+     - 800
+     - 2,500
+   * - AXI4-Lite and registers
+     - 800
+     - 2,500
+   * - clock tree, buffers, hold, spares
+     -
+     - 10,000
+   * - total
+     - 15,350
+     - 49,500
+
+The entry count is set by trial synthesis to bring the design nearest 50,000
+instances within the 24 to 40 range, and the outline follows from the frozen
+netlist.
