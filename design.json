@@ -3,6 +3,8 @@
   "files": [
     "rtl/waxwing_reset_sync.v",
     "rtl/waxwing_clock_gate.v",
+    "rtl/waxwing_keep_net.v",
+    "rtl/waxwing_priority.v",
     "rtl/waxwing_sram.v",
     "rtl/waxwing_window_match.v",
     "rtl/waxwing_axi_regs.v",
@@ -60,7 +62,8 @@
       "+test=windows",
       "+test=backpressure",
       "+test=review",
-      "+test=second_review"
+      "+test=second_review",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

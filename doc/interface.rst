@@ -46,10 +46,11 @@ queues, the source counters, the fence bits, the hold queue, the egress and
 response buffers, the window entries and the status register. Requests,
 forward responses and egress transfers in flight are discarded. Acknowledgments
 that arrive during the reset are dropped. The AXI4-Lite side keeps running, but
-holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 while the
-core is in reset. An access that it accepted before the core reset and that has
-not received its response yet is completed with exactly one response, with
-``SLVERR``. A late reply from the core to such an access is discarded.
+holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 from the
+first ``axi_clk`` edge after the core enters reset to the first one after it
+leaves. An access that it accepted before that edge and that has not received
+its response yet is completed with exactly one response, with ``SLVERR``. A
+late reply from the core to such an access is discarded.
 
 An AXI4-Lite reset alone (``axi_rst_n``) clears only the AXI4-Lite channel
 state: held addresses, held data and pending responses. The core keeps its

@@ -1,6 +1,9 @@
 include = "signoff/waxwing.limits.toml"
 design = "design.json"
 
+# axi_clk is clk's source divided by two, so every axi_clk edge is a clk edge and the two are timed together.
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/waxwing/synth/1_synth.v"
 odb = "build/waxwing/final/6_final.odb"
@@ -23,3 +26,50 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the synthesized netlist has the ports unconnected"
+
+# Ports that the specification's limits leave out: the clock and reset pins in every mode, and the functional
+# ports in shift, where the tester drives and strobes them like the scan ports.
+[[timing.port]]
+name = "clk"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_clk"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.060]
+output_ns = [0.0, 1.060]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its own two-flop synchronizer, which synchronizes assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both synchronizers, and the tester holds the resets inactive for the whole shift"

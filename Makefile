@@ -1,0 +1,249 @@
+# Waxwing-OE: synthesis through placement, checks and sign-off entry points
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/waxwing
+THREADS ?= 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export BUILD_DIR := $(BUILD)
+export NUM_CORES := $(THREADS)
+
+# The platform sets its own DONT_USE_CELLS, so ours goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD)/orfs) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
+
+RTL := $(sort $(wildcard rtl/*.v))
+SETUP := flow/setup.tcl flow/targets.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+
+all: gds
+
+# A stage runs again when the content of its inputs changes. Each stamp holds their hashes and is
+# rewritten only when one of them differs.
+define stamp
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage's wall time goes to logs/stage_times.txt.
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(OPENROAD) $(1) > $(BUILD)/logs/$(notdir $(basename $(1))).log 2>&1 || \
+	  { tail -20 $(BUILD)/logs/$(notdir $(basename $(1))).log; exit 1; }; \
+	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt
+endef
+
+# Synthesis
+# HOLD_SYNTH=1 keeps the netlist in build/ as it is, so that a layout run has a stable base while the RTL
+# moves. Without it, synthesis reruns whenever the RTL's content changes.
+HOLD_SYNTH ?= 0
+ifneq ($(HOLD_SYNTH),1)
+$(BUILD)/stamps/synth.sha: $(RTL) flow/config.mk constraints/func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/synth/1_synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(@D) $(BUILD)/logs
+	$(ORFS) clean_synth > /dev/null
+	@start=$$(date +%s); \
+	$(ORFS) synth > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	DATABASE=$(ORFS_RESULTS)/1_synth.odb $(OPENROAD) scripts/check_respin_nets.tcl | tee $(BUILD)/synth/respin_nets.txt | grep -E '^(ok|FAIL|note|respin)' || true
+
+endif
+
+synth: $(BUILD)/synth/1_synth.v
+
+# Floorplan
+$(BUILD)/stamps/floorplan.sha: $(BUILD)/synth/1_synth.v $(SETUP) flow/floorplan.tcl FORCE
+	$(stamp)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	$(call run_stage,flow/floorplan.tcl)
+
+$(BUILD)/stamps/scan.sha: $(BUILD)/2_1_floorplan.odb $(SETUP) flow/scan.tcl FORCE
+	$(stamp)
+$(BUILD)/2_2_scan.odb: $(BUILD)/stamps/scan.sha
+	$(call run_stage,flow/scan.tcl)
+
+$(BUILD)/stamps/pdn.sha: $(BUILD)/2_2_scan.odb $(SETUP) flow/pdn.tcl FORCE
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/pdn.sha
+	$(call run_stage,flow/pdn.tcl)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# Placement
+$(BUILD)/stamps/global_place.sha: $(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl FORCE
+	$(stamp)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/stamps/global_place.sha
+	$(call run_stage,flow/global_place.tcl)
+
+$(BUILD)/stamps/spares.sha: $(BUILD)/3_1_global_place.odb $(SETUP) flow/spares.tcl FORCE
+	$(stamp)
+$(BUILD)/3_2_spares.odb: $(BUILD)/stamps/spares.sha
+	$(call run_stage,flow/spares.tcl)
+
+$(BUILD)/stamps/scan_stitch.sha: $(BUILD)/3_2_spares.odb $(SETUP) flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(BUILD)/3_3_scan_chains.odb: $(BUILD)/stamps/scan_stitch.sha
+	$(call run_stage,flow/scan_stitch.tcl)
+
+$(BUILD)/stamps/detail_place.sha: $(BUILD)/3_3_scan_chains.odb $(SETUP) flow/detail_place.tcl FORCE
+	$(stamp)
+$(BUILD)/3_place.odb: $(BUILD)/stamps/detail_place.sha
+	$(call run_stage,flow/detail_place.tcl)
+
+$(BUILD)/stamps/report_place.sha: $(BUILD)/3_place.odb $(SETUP) flow/report_place.tcl scripts/layout_image.py FORCE
+	$(stamp)
+$(BUILD)/reports/place_summary.txt: $(BUILD)/stamps/report_place.sha
+	$(call run_stage,flow/report_place.tcl)
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/3_place.def -rd out=$(BUILD)/reports/place.png -rd width=400
+	cat $@
+
+place: $(BUILD)/reports/place_summary.txt
+
+# Clock tree
+$(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl FORCE
+	$(stamp)
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
+	$(call run_stage,flow/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
+
+# Routing
+$(BUILD)/stamps/global_route.sha: $(BUILD)/4_cts.odb $(SETUP) flow/global_route.tcl FORCE
+	$(stamp)
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/global_route.sha
+	$(call run_stage,flow/global_route.tcl)
+
+$(BUILD)/stamps/detail_route.sha: $(BUILD)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
+	$(stamp)
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/detail_route.sha
+	$(call run_stage,flow/detail_route.tcl)
+
+route: $(BUILD)/5_2_route.odb
+
+# Final database and GDS
+# The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it. Streamed with paths from
+# anywhere else, the GDS would lose its vias with only a warning.
+FINAL := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(BUILD)/stamps/final.sha: $(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl FORCE
+	$(stamp)
+$(FINAL)/6_final.odb: $(BUILD)/stamps/final.sha
+	$(call run_stage,flow/final.tcl)
+
+# The fakeregfile has no layout, so its cell is allowed to stay empty.
+$(FINAL)/6_final.gds: $(FINAL)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL)
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=waxwing -rd in_def=$(FINAL)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt
+	@! grep -E '^\[ERROR\]|Could not find|not found' $(BUILD)/logs/gds.log || { rm -f $@; exit 1; }
+
+gds: $(FINAL)/6_final.gds
+
+# Checks
+# check_floorplan.tcl holds a database to the floorplan, scan, spare and Vt targets, check_clock.tcl the
+# tree's insertion delay and skew at one corner. Each negative target feeds its check a bad input and
+# fails unless the check rejects it.
+define floorplan_check
+	@mkdir -p $(BUILD)/checks
+	DATABASE=$(1) NETLIST=$(BUILD)/synth/1_synth.v CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/checks/$(2).log 2>&1; status=$$?; grep -E '^(ok|FAIL|note|check_)' $(BUILD)/checks/$(2).log; exit $$status
+endef
+
+define floorplan_negative
+	@mkdir -p $(BUILD)/checks
+	DATABASE=$(1) OUT=$(BUILD)/checks/broken.odb $(OPENROAD) scripts/break_floorplan.tcl > $(BUILD)/checks/break_floorplan.log 2>&1
+	@if DATABASE=$(BUILD)/checks/broken.odb NETLIST=$(BUILD)/synth/1_synth.v CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/checks/check_floorplan_broken.log 2>&1; then \
+	  echo "FAIL  check_floorplan passed a broken database"; exit 1; fi
+	@for item in 'macro data_slice_0' 'keep-out holds no cell' 'keep-out holds no M1 to M3 wire' 'SLVT share'; do \
+	  grep -q "^FAIL  $$item" $(BUILD)/checks/check_floorplan_broken.log || { echo "FAIL  not reported: $$item"; exit 1; }; done
+	@echo "ok    check_floorplan rejects the broken copy:"
+	@grep '^FAIL' $(BUILD)/checks/check_floorplan_broken.log
+endef
+
+define clock_check
+	@mkdir -p $(BUILD)/checks
+	@status=0; for corner in slow fast; do \
+	  DATABASE=$(1) CORNER=$$corner $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/checks/$(2)_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|note|check_)' $(BUILD)/checks/$(2)_$$corner.log; \
+	  grep -q '^check_clock: all passed' $(BUILD)/checks/$(2)_$$corner.log || status=1; \
+	done; exit $$status
+endef
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(call floorplan_check,$(BUILD)/3_place.odb,check_floorplan)
+
+check-floorplan-negative: $(BUILD)/3_place.odb
+	$(call floorplan_negative,$(BUILD)/3_place.odb)
+
+check-layout: $(FINAL)/6_final.odb
+	$(call floorplan_check,$(FINAL)/6_final.odb,check_layout)
+
+check-layout-negative: $(FINAL)/6_final.odb
+	$(call floorplan_negative,$(FINAL)/6_final.odb)
+
+check-cts: $(BUILD)/4_cts.odb
+	$(call clock_check,$(BUILD)/4_cts.odb,check_clock_cts)
+
+check-clock: $(FINAL)/6_final.odb
+	$(call clock_check,$(FINAL)/6_final.odb,check_clock_final)
+
+# The placed database has no tree, so the clock check must fail on it.
+check-clock-negative: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/checks
+	@if DATABASE=$(BUILD)/3_place.odb CORNER=slow $(OPENROAD) scripts/check_clock.tcl > $(BUILD)/checks/check_clock_broken.log 2>&1; then \
+	  echo "FAIL  check_clock passed a database without a clock tree"; exit 1; fi
+	@grep -q '^FAIL  clock tree built' $(BUILD)/checks/check_clock_broken.log || { echo "FAIL  missing tree not reported"; exit 1; }
+	@echo "ok    check_clock rejects a database without a tree:"
+	@grep '^FAIL' $(BUILD)/checks/check_clock_broken.log
+
+check-ci: $(BUILD)/3_place.odb
+	scripts/check_ci.sh $(BUILD)/3_place.odb $(BUILD)/checks
+	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_respin_nets.tcl | grep -E '^(ok|FAIL|note|respin)'
+
+flow-ci: place
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-negative || status=1; \
+	$(MAKE) --no-print-directory check-ci || status=1; \
+	signoff run signoff/waxwing.toml --early $(BUILD)/3_place.odb --out build/signoff/early || status=1; \
+	exit $$status
+
+# Everything from the RTL to a signed-off GDS, with the project's own checks
+signoff: gds
+	@status=0; \
+	for target in check-layout check-layout-negative check-clock check-clock-negative check-ci-final; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
+	start=$$(date +%s); \
+	signoff run signoff/waxwing.toml --out build/signoff/full || status=1; \
+	echo "signoff $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
+	exit $$status
+
+check-ci-final: $(FINAL)/6_final.odb
+	scripts/check_ci.sh $(FINAL)/6_final.odb $(BUILD)/checks/final
+
+# Entry points kept by other parts of the project
+model:
+	bash model/murphi/run.sh
+
+bench:
+	signoff run signoff/waxwing.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,71 @@
+# Waxwing-OE functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# axi_clk is clk's source divided by two outside the block, so both are declared with edges at 0 and the
+# crossing between them is timed as synchronous.
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name axi_clk -period 2352 [get_ports axi_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+# The chip's test controller holds both scan controls low outside test, so the scan mux and the reset bypass
+# are fixed to their functional inputs.
+set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Port electricals
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+  [get_ports -filter "direction == input" {req_* rsp_* egr_* ack_* s_axi_* clk axi_clk rst_n axi_rst_n}]
+set_load 10 [get_ports -filter "direction == output" {req_* rsp_* egr_* ack_* s_axi_*}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register-file macro has a typical view only, so it carries a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# West edge: request in, forward response out
+set outside [at_mean_arrival clk]
+set west_inputs [get_ports -filter "direction == input" {req_* rsp_*}]
+set west_outputs [get_ports -filter "direction == output" {req_* rsp_*}]
+set_input_delay {*}$outside -max 470 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 470 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# East edge: egress out, acknowledgment in
+set east_inputs [get_ports -filter "direction == input" {egr_* ack_*}]
+set east_outputs [get_ports -filter "direction == output" {egr_* ack_*}]
+set_input_delay {*}$outside -max 590 $east_inputs
+set_input_delay {*}$outside -min 0 $east_inputs
+set_output_delay {*}$outside -max 590 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# South edge: AXI4-Lite
+set axi_outside [at_mean_arrival axi_clk]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 1060 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 1060 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# South edge: resets
+# rst_n and axi_rst_n are asynchronous at the pins and only reach the first stage of their own two-flop
+# synchronizer here, because scan_mode is 0. The bound keeps the wire from the south pins short, and hold is
+# left out because the synchronizer tolerates any arrival.
+set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# South edge: scan
+# The chains are idle while scan_enable is 0, so scan_in is never sampled and scan_out carries nothing that a
+# receiver uses in this mode. Shift timing of both is in the shift mode's constraints.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,15 @@
+# Filler cells and the final database, DEF and netlist
+
+source flow/setup.tcl
+
+read_db $build/5_2_route.odb
+
+# Fill every row gap. Decap cells stay out, because a cell added after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+file mkdir $build/final
+write_db $build/final/6_final.odb
+write_def $build/final/6_final.def
+write_verilog $build/final/6_final.v

@@ -1,0 +1,57 @@
+# Global route on M2 to M7, repair against routed parasitics at SS and FF, antenna check
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/targets.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# Shift links keep their hold repair, as in the clock-tree stage.
+unset_case_analysis [get_ports scan_enable]
+set_max_fanout 24 [current_design]
+
+set reports $build/reports
+file mkdir $reports
+
+# First route
+# No -allow_congestion, so a route with overflow stops the stage.
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# Electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+# Timing repair
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 15 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# Antennas (the kit's LEF carries no antenna rules, so this is expected to find nothing)
+repair_antennas
+check_antennas -report_file $reports/grt_antennas.log
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+
+write_db $build/5_1_grt.odb

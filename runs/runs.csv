@@ -1,0 +1,5 @@
+name,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,instances,utilization_pct
+trial synthesis 24 entries,S24,synthesis,,,,,,8582,53934,
+trial synthesis 40 entries,S40,synthesis,,,,,,9621,59849,
+first placement 32 entries,P1,detailed placement,-0.090,-0.834,0.018,0,,10794,64966,59.4
+placement with setup repair 32 entries,P2,detailed placement,-0.055,-0.156,0.019,0,,10804,64509,59.6
