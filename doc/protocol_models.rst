@@ -19,8 +19,8 @@ copies the model into ``build/model``, sets its constants, generates the
 verifier with ``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 -pthread``
 and runs it under an 8 GB address-space limit and a 300 s time limit. A fixed
 configuration must end with "No error found". A counterexample variant must
-end with the error named in the script. Anything else, including a build
-failure or the time limit, fails the run. The limits can be changed with
+end with one of the errors named for it in the script. Anything else, a build
+failure or the time limit included, fails the run. The limits can be changed with
 ``MODEL_THREADS``, ``MODEL_MEMORY_KB`` and ``MODEL_TIME_LIMIT``, and the
 verifier's full trace is kept in ``build/model/NAME.log``.
 
@@ -211,107 +211,116 @@ Results
 -------
 
 The figures below come from one run of ``sh model/murphi/run.sh`` with 4
-threads on the project's build machine. Times are wall-clock seconds of the
-verifier alone.
+threads, which took 14 minutes of wall-clock time. Times are wall-clock
+seconds of each verifier alone. A passing run explores the same states every
+time, give or take the small spread of rumur's heuristic symmetry reduction.
+A failing run stops at the first error that one of the threads meets, so its
+state count, and for some variants its error, change from run to run. The
+script therefore accepts any of the errors listed for a variant.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Model and setting
-     - Expected
+     - Result
      - States
      - Time (s)
    * - messages
      - message model
      - pass
      - 2,251,879
-     - 127
+     - 121
    * - messages_reset
      - with core resets, transaction layer reset with the core
      - pass
      - 2,251,879
-     - 121
+     - 129
    * - messages_b1
      - B1 forward rule (same source only)
      - pass
      - 2,196,859
-     - 120
+     - 122
    * - messages_late_ack
      - core reset without resetting the transaction layer
-     - "request passed its source's fence"
-     - 712,913
-     - 10
+     - request passed its source's fence
+     - 929,491
+     - 13
    * - messages_no_key
      - no hold of a write against a load in the load FIFO
-     - "grant needs no age order"
-     - 3,732
+     - grant needs no age order
+     - 1,416
      - 0
    * - pipeline_data
      - pipeline, data configuration
      - pass
      - 557,305
-     - 66
+     - 61
    * - pipeline_grant_wins
      - grant release wins over the S update of an entry
-     - "load went to the load FIFO while a write to its block was pending"
-     - 9,737
+     - load went to the load FIFO while a write to its block was pending
+     - 7,358
      - 0
    * - pipeline_queue_drop
      - a grant that empties a queue drops the same-cycle append
      - deadlock
-     - 200,535
-     - 11
+     - 25,518
+     - 0
    * - pipeline_early_return
      - entry released a cycle after the grant, slot returned at the read
-     - "forward with no pending write"
-     - 763
+     - forward with no pending write
+     - 790
      - 0
    * - pipeline_rule_five
      - slot returned two cycles after its egress read
-     - "slot rewritten before a forward read it"
-     - 448,022
-     - 52
+     - slot rewritten before a forward read it
+     - 475,283
+     - 47
    * - pipeline_no_holds
      - no credit or full-buffer holds
-     - "egress transfer lost, east buffer full"
-     - 567
+     - write buffer overflow (egress transfer lost in other runs)
+     - 1,255
      - 0
    * - pipeline_load_first
      - loads and forwards always first, load FIFO of 2
-     - "writes are granted within the bound"
-     - 101,967
-     - 2
+     - writes are granted within the bound
+     - 185,698
+     - 6
    * - pipeline_fence
      - pipeline, fence configuration
      - pass
-     - 1,140,720
-     - 109
+     - 1,166,592
+     - 112
+   * - pipeline_fence_deep
+     - fence configuration, one source, hold queue of 3
+     - pass
+     - 231,777
+     - 9
    * - pipeline_fence_in_s
      - fence waits in S until its source is clear
-     - "a fence never stalls another source"
-     - 872
+     - a fence never stalls another source
+     - 662
      - 0
    * - pipeline_full_hold
      - full hold queue holds S, no exchange
      - deadlock
-     - 68,080
+     - 70,870
      - 1
    * - pipeline_reentry_exempt
      - no bypass for a fence in S, re-entered requests never parked
-     - "request passed its source's fence"
-     - 347,804
-     - 13
+     - request passed its source's fence
+     - 594,232
+     - 30
    * - pipeline_reentry_park
-     - no bypass, re-entered requests parked again on a fence bit, hold queue
-       of 3
-     - "requests of one source passed S out of arrival order"
-     - 2,848,532
-     - 219
+     - no bypass, re-entered requests parked again on a fence bit, one
+       source, hold queue of 3
+     - requests of one source passed S out of arrival order
+     - 73,706
+     - 2
    * - pipeline_any_fence
      - any fence in S blocks the head, even one that must park
      - deadlock
-     - 57,728
+     - 79,736
      - 1
 
 What the models found
@@ -407,6 +416,9 @@ The sizes are far below the design's (32 entries, 128 slots, a load FIFO of 4,
 a hold queue of 8, an east buffer of 4). The data configuration has one
 destination, so round robin between destinations is not exercised, and one
 scoreboard entry. The fence configuration has one block and full masks only,
-and only source 0 fences. The fixed rules were checked only at these sizes,
-and the out-of-order case of re-parked requests was found only with a hold
-queue of 3, at which the fixed fence configuration was not run.
+and only source 0 fences. The out-of-order case of re-parked requests needs a
+hold queue of 3, and the fixed rules were run at that depth with one source
+only. The starvation bound for writes is checked by the fixed data
+configuration with a one-entry load FIFO, at which even strict load priority
+cannot starve writes, so the alternation itself is checked only through its
+counterexample.

@@ -88,10 +88,11 @@ check pipeline_load_first   waxwing_pipeline "writes are granted within the boun
 
 # pipeline model, fence configuration
 check pipeline_fence          waxwing_pipeline pass $fence_config
+check pipeline_fence_deep     waxwing_pipeline pass $fence_config HOLD_DEPTH=3 SOURCES=1
 check pipeline_fence_in_s     waxwing_pipeline "a fence never stalls another source" $fence_config FENCE_RETIRES=false
 check pipeline_full_hold      waxwing_pipeline "deadlock" $fence_config HOLD_EXCHANGE=false
 check pipeline_reentry_exempt waxwing_pipeline "request passed its source's fence" $fence_config REENTRY_RULE=0
-check pipeline_reentry_park   waxwing_pipeline "out of arrival order" $fence_config REENTRY_RULE=1 HOLD_DEPTH=3
+check pipeline_reentry_park   waxwing_pipeline "out of arrival order" $fence_config REENTRY_RULE=1 HOLD_DEPTH=3 SOURCES=1
 check pipeline_any_fence      waxwing_pipeline "deadlock" $fence_config REENTRY_RULE=2
 
 if [ "$failures" -ne 0 ]; then
