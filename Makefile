@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all ci bench-ci synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
 all: gds
 
@@ -109,8 +109,13 @@ place: $(BUILD)/reports/place_summary.txt
 # Clock tree
 $(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl FORCE
 	$(stamp)
-$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
+$(BUILD)/4_1_cts_tree.odb: $(BUILD)/stamps/cts.sha
 	$(call run_stage,flow/cts.tcl)
+
+$(BUILD)/stamps/cts_repair.sha: $(BUILD)/4_1_cts_tree.odb $(SETUP) flow/cts_repair.tcl FORCE
+	$(stamp)
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts_repair.sha
+	$(call run_stage,flow/cts_repair.tcl)
 
 cts: $(BUILD)/4_cts.odb
 
@@ -244,6 +249,16 @@ model:
 
 bench:
 	signoff run signoff/waxwing.toml --only lock,design,bench
+
+# The test command that CI runs: the lock, the testbench with its mutants, and the flow through placement
+bench-ci:
+	signoff run signoff/waxwing.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci:
+	@status=0; \
+	$(MAKE) --no-print-directory bench-ci || status=1; \
+	$(MAKE) --no-print-directory flow-ci || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

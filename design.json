@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=review",
       "+test=second_review",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

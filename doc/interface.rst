@@ -251,8 +251,11 @@ Egress arbitration
 
 Destination queues with a write ready are served in round robin. When loads and
 writes both wait, loads take every other grant. The order among destinations is
-free for a checker, but every waiting request must leave within a bound while
-``egr_ready`` is 1: no queue and no load waits for ever.
+free for a checker, but no queue and no load waits for ever. While
+``egr_ready`` is 1, a request at the head of its queue (a destination queue, or
+the load queue) leaves within 4 x ``SCOREBOARD_ENTRIES`` + 8 cycles: at most one
+write of every other destination and one load for each write go first, and a
+forward can take every other read of the write buffer.
 
 Fences
 ~~~~~~

@@ -279,9 +279,14 @@ while the other sources keep flowing. A source is clear when its fence bit is
 0. The head of the hold queue re-enters S ahead of new input as soon as its
 source is clear. Three rules keep the queue correct:
 
-* A head whose source has a fence in S in this cycle is not clear. The fence
-  bit is only set at the end of that cycle, so without this rule a request
-  parked behind a second fence of the same source would pass it.
+* A head whose source has a fence passing S in this cycle is not clear. The
+  fence bit is only set at the end of that cycle, so without this rule a
+  request parked behind a second fence of the same source would pass it. A
+  fence that holds in S, or that is itself being parked, does not block the
+  head. The protocol model showed that the wider rule (any fence of the source
+  in S) deadlocks against the exchange below when the queue is full.
+* A fence sets its source's fence bit only if the source counter, after this
+  cycle's increments and acknowledgments, is not 0.
 * A request that has left the hold queue is never parked again. It may still
   hold in S for any of the reasons above.
 * When the hold queue is full, its head is clear, and S holds a request that

@@ -34,4 +34,4 @@ set respin_nets {forward_s same_source_s hold_s fence_in_s scoreboard_full statu
 set respin_nets_unused_in_a0 {status_bit7_read_select}
 
 # Spare groups on a grid no coarser than this (um)
-set spare_pitch 20.0
+set spare_pitch 17.0

@@ -86,6 +86,7 @@ module waxwing #(
   wire [6:0]   d_slot;
   wire [511:0] d_data;
   wire [43:0]  d_address;
+  wire         head_ready;
   wire         head_clear;
   wire         park_push;
   wire [1:0]   window_class_s;
@@ -96,11 +97,13 @@ module waxwing #(
   wire [1:0]   s_class;
   wire [95:0]  s_applied_header;
   wire [6:0]   s_slot;
-  wire         s_from_hold;
+  wire         s_park;
+  wire [5:0]   d_source;
+  wire         fence_bit_d;
+  wire         fence_set;
   wire         hold_head_valid;
   wire [5:0]   hold_head_source;
   wire         hold_full;
-  wire         parked_present;
 
   waxwing_ingress u_ingress (
     .clk(clk),
@@ -117,9 +120,13 @@ module waxwing #(
     .d_slot(d_slot),
     .d_data(d_data),
     .d_address(d_address),
+    .d_source(d_source),
     .hold_s(hold_s),
+    .head_ready(head_ready),
     .head_clear(head_clear),
     .park_push(park_push),
+    .fence_bit_d(fence_bit_d),
+    .fence_set(fence_set),
     .window_class_s(window_class_s),
     .load_from_d(load_from_d),
     .load_from_hold(load_from_hold),
@@ -128,11 +135,10 @@ module waxwing #(
     .s_class(s_class),
     .s_applied_header(s_applied_header),
     .s_slot(s_slot),
-    .s_from_hold(s_from_hold),
+    .s_park(s_park),
     .hold_head_valid(hold_head_valid),
     .hold_head_source(hold_head_source),
-    .hold_full(hold_full),
-    .parked_present(parked_present)
+    .hold_full(hold_full)
   );
 
   // Address windows
@@ -169,7 +175,6 @@ module waxwing #(
   );
 
   // Scoreboard and S decision
-  wire                  fence_bit_source;
   wire                  fence_bit_head;
   wire                  counter_saturated_source;
   wire [3:0]            load_fifo_valid;
@@ -196,12 +201,10 @@ module waxwing #(
     .s_valid(s_valid),
     .s_header(s_header),
     .s_slot(s_slot),
-    .s_from_hold(s_from_hold),
-    .parked_present(parked_present),
+    .s_park(s_park),
     .hold_full(hold_full),
     .hold_head_valid(hold_head_valid),
     .hold_head_source(hold_head_source),
-    .fence_bit_source(fence_bit_source),
     .fence_bit_head(fence_bit_head),
     .counter_saturated_source(counter_saturated_source),
     .load_fifo_valid(load_fifo_valid),
@@ -213,6 +216,7 @@ module waxwing #(
     .release_entry(grant_entry),
     .hold_s(hold_s),
     .forward_s(forward_s),
+    .head_ready(head_ready),
     .head_clear(head_clear),
     .park_push(park_push),
     .write_pass(write_pass),
@@ -236,8 +240,10 @@ module waxwing #(
     .write_pass(write_pass),
     .fence_execute(fence_execute),
     .s_source(s_header[61:56]),
+    .d_source(d_source),
     .hold_head_source(hold_head_source),
-    .fence_bit_source(fence_bit_source),
+    .fence_bit_d(fence_bit_d),
+    .fence_set(fence_set),
     .fence_bit_head(fence_bit_head),
     .counter_saturated_source(counter_saturated_source),
     .event_ack_error(event_ack_error),

@@ -20,10 +20,14 @@ module waxwing_ingress (
   output [6:0]   d_slot,
   output [511:0] d_data,
   output [43:0]  d_address,
+  output [5:0]   d_source,
 
   input          hold_s,
+  input          head_ready,
   input          head_clear,
   input          park_push,
+  input          fence_bit_d,
+  input          fence_set,
   input  [1:0]   window_class_s,
   output         load_from_d,
   output         load_from_hold,
@@ -33,12 +37,11 @@ module waxwing_ingress (
   output [1:0]   s_class,
   output [95:0]  s_applied_header,
   output [6:0]   s_slot,
-  output         s_from_hold,
+  output         s_park,
 
   output         hold_head_valid,
   output [5:0]   hold_head_source,
-  output         hold_full,
-  output         parked_present
+  output         hold_full
 );
 
   localparam OPCODE_WRITE = 2'd1;
@@ -145,6 +148,7 @@ module waxwing_ingress (
   assign d_slot = d_slot_q;
   assign d_data = d_data_q;
   assign d_address = d_header[45:2];
+  assign d_source = d_header[61:56];
 
   // Hold queue
   reg [7:0] hold_valid;
@@ -173,7 +177,7 @@ module waxwing_ingress (
       end
 
       assign hold_entry[103*entry +: 103] = {slot, header};
-      assign hold_same_source[entry] = hold_valid[entry] & (header[61:56] == s_header[61:56]);
+      assign hold_same_source[entry] = hold_valid[entry] & (header[61:56] == d_header[61:56]);
     end
   endgenerate
 
@@ -188,9 +192,37 @@ module waxwing_ingress (
   end
 
   assign hold_head_valid = |(hold_valid & hold_read_select);
-  assign hold_head_source = hold_head[61:56];
+
+  // Source of the head, kept in its own register so the fence check of the head starts from a
+  // flop. After a pop the next entry is the head, or the request parked in the same cycle if the
+  // queue held only one.
+  wire [7:0] hold_next_select = {hold_read_select[6:0], hold_read_select[7]};
+  reg  [5:0] hold_next_source;
+  reg  [5:0] hold_head_source_q;
+
+  always @(*) begin
+    hold_next_source = 6'd0;
+    for (position = 0; position < 8; position = position + 1) begin
+      hold_next_source = hold_next_source | ({6{hold_next_select[position]}} & hold_entry[103*position+56 +: 6]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load_from_hold) begin
+      hold_head_source_q <= |(hold_valid & hold_next_select) ? hold_next_source : s_header[61:56];
+    end else if (~hold_head_valid) begin
+      hold_head_source_q <= s_header[61:56];
+    end
+  end
+
+  assign hold_head_source = hold_head_source_q;
   assign hold_full = &hold_valid;
-  assign parked_present = |hold_same_source;
+
+  // Park decision for the request in D, taken into S with it, so that S starts from a flop. It
+  // counts a fence bit set and a request parked at this edge by S. A fence bit that clears at
+  // this edge still parks the request, which then re-enters at once.
+  wire same_source_as_s = s_header[61:56] == d_header[61:56];
+  wire park_d = (d_header[1:0] != 2'd3) & (fence_bit_d | (|hold_same_source) | ((fence_set | park_push) & same_source_as_s));
 
   // When the queue is full, a park and a pop share one entry, so the pop clears first.
   always @(posedge clk) begin
@@ -210,15 +242,17 @@ module waxwing_ingress (
   end
 
   // Scoreboard stage register
+  // A ready head that a fence passing S still blocks leaves S empty for one cycle, so the data
+  // select can follow head_ready, which is shallower than head_clear.
   assign load_from_hold = ~hold_s & head_clear;
-  assign load_from_d = ~hold_s & ~head_clear & d_valid;
+  assign load_from_d = ~hold_s & ~head_ready & d_valid;
 
   wire s_load = load_from_hold | load_from_d;
 
   wire        s_clk;
   reg  [95:0] s_header_q;
   reg  [6:0]  s_slot_q;
-  reg         s_from_hold_q;
+  reg         s_park_q;
   reg         s_valid_q;
 
   waxwing_clock_gate u_s_gate (
@@ -228,11 +262,12 @@ module waxwing_ingress (
     .gated_clk(s_clk)
   );
 
-  // The source is selected by head_clear alone, so only the gate enable waits for the hold.
+  // The source is selected by head_ready alone, so only the gate enable waits for the hold. A
+  // request that has left the hold queue is never parked again.
   always @(posedge s_clk) begin
-    s_header_q <= head_clear ? hold_head[95:0] : d_header;
-    s_slot_q <= head_clear ? hold_head[102:96] : d_slot_q;
-    s_from_hold_q <= head_clear;
+    s_header_q <= head_ready ? hold_head[95:0] : d_header;
+    s_slot_q <= head_ready ? hold_head[102:96] : d_slot_q;
+    s_park_q <= ~head_ready & park_d;
   end
 
   always @(posedge clk) begin
@@ -246,7 +281,7 @@ module waxwing_ingress (
   assign s_valid = s_valid_q;
   assign s_header = s_header_q;
   assign s_slot = s_slot_q;
-  assign s_from_hold = s_from_hold_q;
+  assign s_park = s_park_q;
 
   // Applied class
   assign s_class = (s_header_q[79:78] != 2'd0) ? s_header_q[79:78] : window_class_s;

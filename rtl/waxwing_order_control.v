@@ -13,9 +13,11 @@ module waxwing_order_control (
   input        write_pass,
   input        fence_execute,
   input  [5:0] s_source,
+  input  [5:0] d_source,
   input  [5:0] hold_head_source,
 
-  output       fence_bit_source,
+  output       fence_bit_d,
+  output       fence_set,
   output       fence_bit_head,
   output       counter_saturated_source,
   output       event_ack_error,
@@ -47,25 +49,27 @@ module waxwing_order_control (
   wire lane1_active = ack_valid_q & (lane1_count_in != 8'd0);
   wire lanes_merged = lane0_active & lane1_active & (lane0_source_in == lane1_source_in);
 
-  // Decoded lanes, one cycle behind the pins. Both lanes on one source are applied together
-  // through lane 0.
-  reg       apply0;
-  reg       apply1;
-  reg [5:0] lane0_source;
-  reg [5:0] lane1_source;
-  reg [8:0] decrement0;
-  reg [7:0] lane1_count;
+  // Decoded lanes, one cycle behind the pins, with a one-hot select of each lane's source. Both
+  // lanes on one source are applied together through lane 0.
+  reg [63:0] lane0_select;
+  reg [63:0] lane1_select;
+  reg        apply0;
+  reg        apply1;
+  reg [8:0]  decrement0;
+  reg [7:0]  lane1_count;
 
   always @(posedge clk) begin
     if (core_reset) begin
+      lane0_select <= 64'd0;
+      lane1_select <= 64'd0;
       apply0 <= 1'b0;
       apply1 <= 1'b0;
     end else begin
+      lane0_select <= {64{lane0_active}} & (64'd1 << lane0_source_in);
+      lane1_select <= {64{lane1_active & ~lanes_merged}} & (64'd1 << lane1_source_in);
       apply0 <= lane0_active;
       apply1 <= lane1_active & ~lanes_merged;
     end
-    lane0_source <= lane0_source_in;
-    lane1_source <= lane1_source_in;
     decrement0 <= lanes_merged ? ({1'b0, lane0_count_in} + {1'b0, lane1_count_in}) : {1'b0, lane0_count_in};
     lane1_count <= lane1_count_in;
   end
@@ -73,6 +77,7 @@ module waxwing_order_control (
   // Counters
   wire [64*10-1:0] counter_flat;
   wire [63:0]      nonzero;
+  wire [63:0]      source_select = 64'd1 << s_source;
 
   reg [9:0] counter_lane0;
   reg [9:0] counter_lane1;
@@ -84,9 +89,9 @@ module waxwing_order_control (
     counter_lane1 = 10'd0;
     counter_source = 10'd0;
     for (position = 0; position < 64; position = position + 1) begin
-      counter_lane0 = counter_lane0 | ({10{lane0_source == position[5:0]}} & counter_flat[10*position +: 10]);
-      counter_lane1 = counter_lane1 | ({10{lane1_source == position[5:0]}} & counter_flat[10*position +: 10]);
-      counter_source = counter_source | ({10{s_source == position[5:0]}} & counter_flat[10*position +: 10]);
+      counter_lane0 = counter_lane0 | ({10{lane0_select[position]}} & counter_flat[10*position +: 10]);
+      counter_lane1 = counter_lane1 | ({10{lane1_select[position]}} & counter_flat[10*position +: 10]);
+      counter_source = counter_source | ({10{source_select[position]}} & counter_flat[10*position +: 10]);
     end
   end
 
@@ -97,37 +102,36 @@ module waxwing_order_control (
   wire [9:0]  after0 = difference0[10] ? 10'd0 : difference0[9:0];
   wire [9:0]  after1 = difference1[10] ? 10'd0 : difference1[9:0];
 
-  // The source in S plus one, formed beside the lane arithmetic rather than after it. A clamped
-  // lane leaves 0, so its value plus one is 1.
+  // The same results plus one, for a write of that source passing S in this cycle. They are
+  // formed beside the lane arithmetic, and a clamped lane leaves 0, so its value plus one is 1.
   wire [9:0]  difference0_plus = counter_lane0 + 10'd1 - {1'b0, decrement0};
   wire [9:0]  difference1_plus = counter_lane1 + 10'd1 - {2'b00, lane1_count};
-  wire [9:0]  after0_plus = difference0[10] ? 10'd1 : difference0_plus[9:0];
-  wire [9:0]  after1_plus = difference1[10] ? 10'd1 : difference1_plus[9:0];
+  wire [9:0]  after0_plus = difference0[10] ? 10'd1 : difference0_plus;
+  wire [9:0]  after1_plus = difference1[10] ? 10'd1 : difference1_plus;
   wire [9:0]  counter_source_plus = counter_source + 10'd1;
 
-  wire [9:0] source_plus = (apply0 & (s_source == lane0_source)) ? after0_plus : ((apply1 & (s_source == lane1_source)) ? after1_plus : counter_source_plus);
+  // A write passing S only steers the shared lane results and the last select of each counter.
+  wire       lane0_is_source = |(lane0_select & source_select);
+  wire       lane1_is_source = |(lane1_select & source_select);
+  wire [9:0] lane0_value = (write_pass & lane0_is_source) ? after0_plus : after0;
+  wire [9:0] lane1_value = (write_pass & lane1_is_source) ? after1_plus : after1;
 
   genvar source;
   generate
     for (source = 0; source < 64; source = source + 1) begin : gen_source
-      localparam [5:0] NUMBER = source;
-
       reg [9:0] counter;
 
-      wire lane0_hit = apply0 & (lane0_source == NUMBER);
-      wire lane1_hit = apply1 & (lane1_source == NUMBER);
-      wire increment = write_pass & (s_source == NUMBER);
+      wire increment = write_pass & source_select[source];
 
-      // write_pass only steers the last select.
       always @(posedge clk) begin
         if (core_reset) begin
           counter <= 10'd0;
+        end else if (lane0_select[source]) begin
+          counter <= lane0_value;
+        end else if (lane1_select[source]) begin
+          counter <= lane1_value;
         end else if (increment) begin
-          counter <= source_plus;
-        end else if (lane0_hit) begin
-          counter <= after0;
-        end else if (lane1_hit) begin
-          counter <= after1;
+          counter <= counter_source_plus;
         end
       end
 
@@ -139,7 +143,10 @@ module waxwing_order_control (
   // Fence bits
   reg [63:0] fence_bit;
 
-  wire fence_set_enable = fence_execute & (counter_source != 10'd0);
+  // A fence sets its bit only if its source counter is still non-zero after this cycle's
+  // acknowledgments.
+  wire [9:0] source_after = lane0_is_source ? after0 : (lane1_is_source ? after1 : counter_source);
+  wire       fence_set_enable = fence_execute & (source_after != 10'd0);
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -149,7 +156,8 @@ module waxwing_order_control (
     end
   end
 
-  assign fence_bit_source = fence_bit[s_source];
+  assign fence_bit_d = fence_bit[d_source];
+  assign fence_set = fence_set_enable;
   assign fence_bit_head = fence_bit[hold_head_source];
   assign counter_saturated_source = &counter_source;
 

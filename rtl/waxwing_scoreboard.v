@@ -16,13 +16,11 @@ module waxwing_scoreboard #(
   input  [95:0]                           s_header,
   /* verilator lint_on UNUSEDSIGNAL */
   input  [6:0]                            s_slot,
-  input                                   s_from_hold,
+  input                                   s_park,
 
-  input                                   parked_present,
   input                                   hold_full,
   input                                   hold_head_valid,
   input  [5:0]                            hold_head_source,
-  input                                   fence_bit_source,
   input                                   fence_bit_head,
   input                                   counter_saturated_source,
 
@@ -38,6 +36,7 @@ module waxwing_scoreboard #(
   (* keep *) output                       hold_s,
   (* keep *) output                       forward_s,
 
+  output                                  head_ready,
   output                                  head_clear,
   output                                  park_push,
   output                                  write_pass,
@@ -185,9 +184,9 @@ module waxwing_scoreboard #(
 
   assign fence_decision = s_valid & (opcode == 2'd2);
 
-  // A request that has left the hold queue is never parked again. A reserved opcode has no
-  // order to keep and retires at once.
-  wire park = ~s_from_hold & ~is_reserved & (fence_bit_source | parked_present);
+  // The park decision comes with the request from D. A reserved opcode has no order to keep, so
+  // it never parks and retires at once.
+  wire park = s_park;
 
   assign same_source_decision = |(hit & entry_same_source);
   assign forward_decision = is_load & ~park & covered & response_credit;
@@ -197,10 +196,12 @@ module waxwing_scoreboard #(
 
   // The fence bit of a fence in S is set only at the end of this cycle, so the head of its
   // source must wait one more cycle.
-  assign head_clear = hold_head_valid & ~fence_bit_head & ~(fence_execute & (source == hold_head_source));
+  assign head_ready = hold_head_valid & ~fence_bit_head;
+  assign head_clear = head_ready & ~(fence_execute & (source == hold_head_source));
 
-  // With the queue full, a clear head and the request in S change places in one cycle.
-  assign park_push = s_valid & park & (~hold_full | head_clear);
+  // With the queue full, a ready head and the request in S change places in one cycle. A parking
+  // request is no fence that passes S, so the head is also clear then.
+  assign park_push = s_valid & park & (~hold_full | head_ready);
 
   wire leave = forward_s | load_miss_push | write_pass | fence_execute | is_reserved | park_push;
 

@@ -38,6 +38,7 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "estimated at placement"
 }
+sta::worst_slack_cmd max
 puts "note  corner [lindex $corners 0], parasitics $parasitics, database $database"
 
 # Tree present
@@ -48,7 +49,8 @@ foreach inst [$block getInsts] {
 result [expr {$tree_buffers > 0}] "clock tree built ($tree_buffers tree buffers)"
 
 proc arrival {pin} {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$pin eq "NULL" || $pin eq ""} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} { return "" }
   return [sta::time_sta_ui [$path arrival]]
 }
@@ -64,8 +66,8 @@ proc stats {values} {
 # Register means
 foreach clock {clk axi_clk} {
   set values {}
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-    if {[get_property [get_property $pin cell] ref_name] eq "fakeregfile_128x64"} continue
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     set value [arrival $pin]
     if {$value ne ""} { lappend values $value }
   }
@@ -79,15 +81,59 @@ set gap [expr {$register_mean(clk) - $register_mean(axi_clk)}]
 result [expr {abs($gap) <= 30.0}] [format "axi_clk mean within 30 ps of clk (%.1f ps apart)" $gap]
 
 # Port registers
-# Registers one step from a functional port, in either direction, against the mean of their clock.
-set functional_inputs [get_ports -filter "direction == input" {req_* rsp_* egr_* ack_* s_axi_*}]
-set functional_outputs [get_ports -filter "direction == output" {req_* rsp_* egr_* ack_* s_axi_*}]
-set port_instances {}
-foreach pin [concat [all_fanout -from $functional_inputs -endpoints_only -flat] \
-    [all_fanin -to $functional_outputs -startpoints_only -flat]] {
-  if {[catch {get_property $pin cell} cell]} continue
-  dict set port_instances [get_full_name $cell] 1
+# Registers within three cells of a functional port, in either direction, found in the database and held
+# to the mean of their clock.
+proc sequential {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
+
+proc registers_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[sequential $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_before {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[sequential $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_instances {}
+foreach term [$block getBTerms] {
+  if {![regexp {^(req_|rsp_|egr_|ack_|s_axi_)} [$term getName]] || [$term getNet] eq "NULL"} continue
+  if {[$term getIoType] eq "INPUT"} {
+    set names [registers_after [$term getNet] 3]
+  } else {
+    set names [registers_before [$term getNet] 3]
+  }
+  foreach name $names { dict set port_instances $name 1 }
+}
+puts "note  [dict size $port_instances] port registers"
 
 foreach clock {clk axi_clk} {
   set period [get_property [get_clocks $clock] period]
@@ -95,8 +141,8 @@ foreach clock {clk axi_clk} {
   set values {}
   set worst ""
   set worst_off 0.0
-  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-    set instance [get_full_name [get_property $pin cell]]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set instance [[sta::sta_to_db_inst [$pin instance]] getName]
     if {![dict exists $port_instances $instance]} continue
     set value [arrival $pin]
     if {$value eq ""} continue
@@ -119,7 +165,7 @@ set early {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin_name {rclk wclk} {
-    set value [arrival [get_pins [$inst getName]/$pin_name]]
+    set value [arrival [sta::find_pin [$inst getName]/$pin_name]]
     if {$value eq ""} {
       result 0 "[$inst getName]/$pin_name has no clock arrival"
       continue
@@ -128,8 +174,15 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [stats $early] count mean low high
-result [expr {$count == 20 && $low >= 25.0 && $high <= 110.0}] [format \
-  "macro clock pins: %d, %.1f to %.1f ps before the clk register mean (25 to 110 allowed)" $count $low $high]
+# The lead is set at FF, where the write hold is closest. At SS it only has to stay a lead.
+if {[lindex $corners 0] eq "fast"} {
+  set allowed {45.0 90.0}
+} else {
+  set allowed {25.0 200.0}
+}
+lassign $allowed least most
+result [expr {$count == 20 && $low >= $least && $high <= $most}] [format \
+  "macro clock pins: %d, %.1f to %.1f ps before the clk register mean (%.0f to %.0f allowed)" $count $low $high $least $most]
 
 if {$failures} {
   puts "check_clock: $failures failed"

@@ -40,20 +40,40 @@ foreach library [$db getLibs] {
     dict set masters [$master getName] [expr {[$master getWidth] * [$master getHeight]}]
   }
 }
-set netlist_area 0
-set unknown 0
+# Each module's cells are counted once and its instances then take its area, so a small kept module
+# (waxwing_keep_net) counts as the buffer inside it.
+set module_cells {}
+set module ""
 set file [open $netlist]
 while {[gets $file line] >= 0} {
+  if {[regexp {^\s*module\s+(\S+?)\s*\(} $line -> name]} {
+    set module $name
+    dict set module_cells $module {}
+    continue
+  }
   if {[regexp {^\s*(\S+)\s+\S+\s*\($} $line -> cell] || [regexp {^\s*(\S+)\s+\S+\s*\(\s*\.} $line -> cell]} {
-    if {$cell eq "module"} continue
+    if {$cell in {module input output wire inout}} continue
+    dict lappend module_cells $module $cell
+  }
+}
+close $file
+
+proc module_area {name} {
+  global masters module_cells unknown
+  set area 0
+  foreach cell [dict get $module_cells $name] {
     if {[dict exists $masters $cell]} {
-      set netlist_area [expr {$netlist_area + [dict get $masters $cell]}]
+      set area [expr {$area + [dict get $masters $cell]}]
+    } elseif {[dict exists $module_cells $cell]} {
+      set area [expr {$area + [module_area $cell]}]
     } else {
       incr unknown
     }
   }
+  return $area
 }
-close $file
+set unknown 0
+set netlist_area [module_area waxwing]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$netlist_area / $core_area}]
 result [expr {$unknown == 0}] "netlist cells all known to the kit ($unknown unknown)"
@@ -337,11 +357,25 @@ if {!$chains_expected && $stitched == 0} {
       incr length
       set net [[$flop findITerm QN] getNet]
     }
+    # The last QN reaches its port through the output buffer and any repair buffers after it.
     set ends_at_port 0
-    if {$net ne "NULL"} {
+    for {set depth 0} {$depth < 6 && $net ne "NULL" && !$ends_at_port} {incr depth} {
       foreach other [$net getBTerms] {
         if {[$other getName] eq "scan_out\[$index\]"} { set ends_at_port 1 }
       }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          foreach other [[$output getNet] getBTerms] {
+            if {[$other getName] eq "scan_out\[$index\]"} { set next [$output getNet] }
+          }
+          if {$next eq "NULL"} { set candidate [$output getNet] }
+        }
+      }
+      if {$next eq "NULL" && [info exists candidate]} { set next $candidate }
+      unset -nocomplain candidate
+      set net $next
     }
     result [expr {$length > 0 && $ends_at_port}] "chain $index: $length flops, [expr {$ends_at_port ? "ends at" : "does not reach"}] scan_out\[$index\]"
     incr on_chain $length

@@ -509,7 +509,7 @@ def compare_report(chains, path):
                                 (chain["index"], len(chain["flops"]), len(entry["flops"])))
         elif entry["si_parity"] != chain["si_parity"] or entry["parity"] != chain["parity"]:
             problems.append("chain %d: inversions differ from the stitching report" % chain["index"])
-    return problems
+    return problems, expected
 
 
 # Simulation
@@ -541,7 +541,10 @@ def simulate(args, chain_file, out):
         model = os.path.join(out, "verilator")
         status = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                       "-j", str(args.threads), "--top-module", "scan_shift_tb", "-Mdir", model,
-                      "-O1", "--x-assign", "unique", "--x-initial", "unique", bench] + files + cells,
+                      "-O1", "--x-assign", "unique", "--x-initial", "unique",
+                      # The run takes well under a second, so the C++ is built without optimisation, in parallel.
+                      "-MAKEFLAGS", "VM_PARALLEL_BUILDS=1 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+                      bench] + files + cells,
                      os.path.join(out, "compile.log"), args.timeout)
         if status:
             raise Failure("verilator stopped with status %d, see %s" % (status, os.path.join(out, "compile.log")))
@@ -599,16 +602,23 @@ def liberty_models(out, args):
     if status:
         raise Failure("yosys could not read the Liberty, see %s" % os.path.join(out, "models.log"))
     written = open(models).read()
-    gate_model = os.path.join(out, "clock_gates.v")
-    with open(gate_model, "w") as output:
+    connected = {master for master, pins in args.netlist_data.instances.values() if pins}
+    extra = os.path.join(out, "extra_cells.v")
+    with open(extra, "w") as output:
         for master in masters:
-            if base_name(master).startswith("ICG") and ("module %s" % master) not in written:
+            if re.search(r"^module %s\b" % re.escape(master), written, re.M) or master == "fakeregfile_128x64":
+                continue
+            if base_name(master).startswith("ICG"):
                 # Latch open while CLK is low, as in the kit's model
                 output.write("module %s (GCLK, ENA, SE, CLK);\n" % master)
                 output.write("  output GCLK;\n  input ENA, SE, CLK;\n  reg enable;\n")
                 output.write("  always @(CLK or ENA or SE)\n    if (!CLK)\n      enable = ENA | SE;\n")
                 output.write("  assign GCLK = CLK & enable;\nendmodule\n")
-    return [models, gate_model]
+            elif master not in connected:
+                output.write("module %s;\nendmodule\n" % master)
+            else:
+                raise Failure("no Liberty function for %s" % master)
+    return [models, extra]
 
 
 def main():
@@ -616,10 +626,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", help="stitching report (chain position instance clock si_inverted) to compare")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/gatechecks/scan"))
-    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--trace-only", action="store_true", help="stop after the trace")
+    parser.add_argument("--keep-going", action="store_true", help="simulate even when the trace failed")
     args = parser.parse_args()
     name = args.netlist
     started = time.time()
@@ -642,14 +653,19 @@ def main():
         args.netlist_data = netlist
         graph = Connectivity(netlist, directions)
         chains, summary, problems, notes = trace_chains(graph)
+        expected = {chain["index"]: chain for chain in chains}
         if args.chains:
-            problems += compare_report(chains, args.chains)
+            found, expected = compare_report(chains, args.chains)
+            problems += found
 
         # Chain table for the bench and the reader
+        # With a stitching report the bench expects the report's chains, so a netlist that differs from it
+        # also fails in simulation.
         chain_file = os.path.join(args.out, "chains.hex")
         with open(chain_file, "w") as output:
-            for chain in chains:
-                output.write("%08x\n%08x\n" % (len(chain["flops"]), chain["parity"]))
+            for index in range(len(chains)):
+                entry = expected.get(index, {"flops": [], "parity": 0})
+                output.write("%08x\n%08x\n" % (len(entry["flops"]), entry["parity"] or 0))
         with open(os.path.join(args.out, "chains.txt"), "w") as output:
             output.write("chain length parity first last\n")
             for chain in chains:
@@ -667,13 +683,17 @@ def main():
             print("scan: note: " + note)
         for problem in problems[:20]:
             print("scan: " + problem)
-        if problems:
+        if problems and not args.keep_going:
             raise Failure("%d structural problems in the chains" % len(problems))
         if args.trace_only:
+            if problems:
+                raise Failure("%d structural problems in the chains" % len(problems))
             print("scan_shift_sim PASS (%s): trace only, no simulation, %.0f s" % (name, time.time() - started))
             return 0
 
         verdict, seconds = simulate(args, chain_file, args.out)
+        if problems:
+            raise Failure("%d structural problems in the chains, simulation: %s" % (len(problems), verdict))
         if not verdict.startswith("SCAN PASS"):
             raise Failure(verdict.replace("SCAN FAIL: ", ""))
         print("scan_shift_sim PASS (%s): %s, %d flops on %d chains, %s %.0f s, total %.0f s" %

@@ -19,8 +19,8 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 [ -d "$kit" ] || fail "missing $kit"
 
 # Cell models
-# The kit has behavioural models of the RVT cells only. The LVT and SLVT cells have the same
-# functions, so a run-time copy under the build folder renames them, and nothing is kept.
+# The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells have the same
+# functions, so we rename them in a run-time copy under build/.
 cells=build/gatechecks/cells/asap7_cells.v
 if [ ! -s "$cells" ] || [ -n "$(find "$kit" -newer "$cells" -name '*.v')" ]; then
   mkdir -p "$(dirname "$cells")"

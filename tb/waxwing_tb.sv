@@ -588,6 +588,7 @@ module waxwing_tb;
     if (req_fire) begin
       int id;
       id = int'(req_header[95:80]);
+      if (verbose) $display("cycle %0d: accepted id %0d opcode %0d source %0d", edge_next, id, req_header[1:0], req_header[61:56]);
       accepted_at[id] = edge_next;
       accepted_total++;
       source_accepted[req_header[61:56]]++;
@@ -609,6 +610,7 @@ module waxwing_tb;
       if (egress_window_open) egress_window_count++;
       source_egress[egr_header[61:56]]++;
       if (egr_header[1:0] == 2'd1) note_egress_write(int'(egr_header[61:56]));
+      if (verbose) $display("cycle %0d: egress id %0d opcode %0d source %0d", edge_next, id, egr_header[1:0], egr_header[61:56]);
       model.egress(egr_header, egr_data);
     end
 
@@ -1027,6 +1029,7 @@ module waxwing_tb;
       "review":         test_review();
       "second_review":  test_second_review();
       "model_cases":    test_model_cases();
+      "stress":         test_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

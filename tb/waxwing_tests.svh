@@ -72,6 +72,7 @@
     $display("FIGURE throughput_gbps %0.2f", gbps);
 
     fence_sweep("workload");
+    scoreboard_capacity("workload");
     check_all_registers(1);
   endtask
 
@@ -229,6 +230,27 @@
       if (axi_current.address == REG_PARAMETERS && axi_last_data[31:8] != 24'h00_10_10) fail("PARAMETERS read around a core reset returned wrong data");
     end
   endfunction
+
+  // With egress stopped behind one block, every other scoreboard entry must
+  // take a new block. An entry that a grant failed to release shows here as a
+  // write that cannot get in, and the covered load behind it never forwards.
+  task automatic scoreboard_capacity(string when);
+    int load_id;
+    bit [43:0] address;
+    egr_mode = READY_LOW;
+    for (int i = 0; i < 12; i++) void'(send_write(77, make_address(8'h11, 999, i), 3));
+    cycles(30);
+    for (int entry = 0; entry < scoreboard_entries - 1; entry++) begin
+      address = make_address(8'h16, 7000 + entry, 0);
+      void'(send_write(130 + entry % 5, address, 3));
+    end
+    load_id = send_load(130 + (scoreboard_entries - 2) % 5, address, 4, 16'h0001);
+    model.expect_outcome(load_id, EXPECT_FORWARD);
+    wait_left(load_id, 200);
+    if (left_at[load_id] < 0) fail($sformatf("%s: fewer than %0d scoreboard entries took a block", when, scoreboard_entries));
+    egr_mode = READY_HIGH;
+    drain(when);
+  endtask
 
   // Every source fences and then loads. A counter left above zero holds its
   // source's load for good, and the drain reports it.
@@ -669,6 +691,7 @@
     egr_mode = READY_BURST;
     cycles(200);
     drain("all queues");
+    scoreboard_capacity("all queues");
 
     // loads that miss, with egress stopped
     egr_mode = READY_LOW;
@@ -884,18 +907,21 @@
     egr_mode = READY_HIGH;
     drain("cross-source");
 
-    // a write to the block of a load still waiting in the load queue, for
-    // each place in the queue
-    for (int position = 0; position < 4; position++) begin
-      egr_mode = READY_LOW;
-      for (int i = 0; i < 10; i++) void'(send_write(36, make_address(8'h59, 900 + i, 0), 8));
-      cycles(30);
-      // block bits mostly ones, so that every key bit of the compare is exercised at 1
-      for (int i = 0; i < 4; i++) void'(send_load(37, {8'h59, ~30'(10 * position + i), 6'h0}, 9));
-      void'(send_write(37, {8'h59, ~30'(10 * position + position), 6'h0}, 10));
-      cycles(20);
-      egr_mode = READY_HIGH;
-      drain("load queue conflict");
+    // A write to the block of a load still waiting in the load queue, for
+    // each place in the queue. Only a few writes stop egress, so that the
+    // write's queue is served early once egress resumes, and the block bits
+    // are mostly ones so that every key bit of the compare is seen at 1.
+    for (int fill = 2; fill < 7; fill++) begin
+      for (int position = 0; position < 4; position++) begin
+        egr_mode = READY_LOW;
+        for (int i = 0; i < fill; i++) void'(send_write(36, make_address(8'h59, 900 + i, 0), 8));
+        cycles(30);
+        for (int i = 0; i < 4; i++) void'(send_load(37, {8'h59, ~30'(10 * position + i), 6'h0}, 9));
+        void'(send_write(37, {8'h59, ~30'(10 * position + position), 6'h0}, 10));
+        cycles(20);
+        egr_mode = READY_HIGH;
+        drain("load queue conflict");
+      end
     end
 
     // a source counter at its maximum of 1023 holds the next write
@@ -1307,5 +1333,50 @@
     wait_left(write_id, 200);
     if (left_at[load_id] < 0 || left_at[load_id] > left_at[write_id]) fail("MC13: the write left before the older load to its block");
     fence_sweep("model cases");
+    check_all_registers(1);
+  endtask
+
+  // dense random traffic: few blocks, partial masks, many fences, slow
+  // readies, and register traffic alongside
+  task automatic test_stress();
+    int requests;
+    requests = 4000;
+    void'($value$plusargs("requests=%d", requests));
+    setup_windows();
+    random_sources = 64;
+    random_write_percent = 50;
+    random_load_percent = 42;
+    random_fence_percent = 8;
+    random_partial_percent = 60;
+    random_destinations = '{1, 2, 3, 4, 5, 6};
+    random_regions = '{8'hA5, 8'h3C, 8'hFF};
+    random_blocks = 3;
+    egr_mode = READY_RANDOM;
+    egr_percent = 60;
+    rsp_mode = READY_RANDOM;
+    rsp_percent = 60;
+    ack_delay_min = 1;
+    ack_delay_max = 60;
+    axi_random_ready = 1;
+    axi_skew = 1;
+    stream_count = 0;
+    fork
+      random_stream(requests);
+    join_none
+    while (stream_count < requests) begin
+      int region;
+      region = random_regions[random_below(random_regions.size())];
+      axi_check(REG_STATUS, 0);
+      axi_check(REG_CROSS, 0);
+      program_window(random_below(4), {8'(region), 28'h0, 8'(random32())}, {8'hFF, 28'h0, 8'(random32())},
+                     random_below(4), random_below(4) != 0);
+      egr_mode = (random_below(3) == 0) ? READY_BURST : READY_RANDOM;
+      rsp_percent = 30 + random_below(70);
+    end
+    wait_requests_sent();
+    axi_random_ready = 0;
+    axi_skew = 0;
+    fence_sweep("stress");
+    scoreboard_capacity("stress");
     check_all_registers(1);
   endtask

@@ -7,7 +7,7 @@ module scan_shift_tb;
   localparam CHAINS = 16;
   localparam MAX_LENGTH = 4096;
 
-  // Chain lengths and inversions, traced from the netlist
+  // Chain lengths and inversions, from the trace or the stitching report
   // Word 2i is the length of chain i and word 2i+1 its parity (1: scan_out is the complement).
   reg [31:0] chain_table [0:2*CHAINS-1];
   integer length [0:CHAINS-1];
@@ -134,6 +134,10 @@ module scan_shift_tb;
       history[chain] = {history[chain][MAX_LENGTH-2:0], lfsr[chain][0]};
     end
     applied = applied + 1;
+    if (applied % 256 == 0) begin
+      $display("progress: %0d of %0d shifts", applied, cycles);
+      $fflush;
+    end
   end
 
 endmodule

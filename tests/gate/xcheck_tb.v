@@ -107,9 +107,9 @@ module xcheck_tb;
                            s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
 
   function [8*14-1:0] handshake_name;
-    input integer index;
+    input integer position;
     begin
-      case (index)
+      case (position)
         7: handshake_name = "req_ready";
         6: handshake_name = "rsp_valid";
         5: handshake_name = "egr_valid";
@@ -127,28 +127,41 @@ module xcheck_tb;
   integer checked = 0;
   integer index;
   integer unknown_at_start = 0;
+  integer handshake_errors [0:7];
+  integer handshake_first [0:7];
+  integer scan_errors [0:15];
+  integer scan_first [0:15];
 
-  // Sampled half a period after each clk edge, where the zero-delay netlist has settled.
+  initial begin
+    for (index = 0; index < 16; index = index + 1) begin
+      if (index < 8) begin
+        handshake_errors[index] = 0;
+        handshake_first[index] = 0;
+      end
+      scan_errors[index] = 0;
+      scan_first[index] = 0;
+    end
+  end
+
+  // Sampled half a period after each clk edge, where the zero-delay netlist has settled
   task check_outputs;
     input in_reset;
     begin
       checked = checked + 1;
       for (index = 0; index < 8; index = index + 1) begin
-        if (handshakes[index] !== 1'b0 && handshakes[index] !== 1'b1) begin
+        if ((handshakes[index] !== 1'b0 && handshakes[index] !== 1'b1) || (in_reset && handshakes[index] !== 1'b0)) begin
           errors = errors + 1;
-          if (errors <= 20)
-            $display("xcheck: cycle %0d %0s is %b", cycle, handshake_name(index), handshakes[index]);
-        end else if (in_reset && handshakes[index] !== 1'b0) begin
-          errors = errors + 1;
-          if (errors <= 20)
-            $display("xcheck: cycle %0d %0s is 1 during reset", cycle, handshake_name(index));
+          if (handshake_errors[index] == 0)
+            handshake_first[index] = cycle;
+          handshake_errors[index] = handshake_errors[index] + 1;
         end
       end
       for (index = 0; index < 16; index = index + 1) begin
         if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) begin
           errors = errors + 1;
-          if (errors <= 20)
-            $display("xcheck: cycle %0d scan_out[%0d] is %b", cycle, index, scan_out[index]);
+          if (scan_errors[index] == 0)
+            scan_first[index] = cycle;
+          scan_errors[index] = scan_errors[index] + 1;
         end
       end
     end
@@ -180,6 +193,15 @@ module xcheck_tb;
       cycle = cycle + 1;
       check_outputs(0);
     end
+
+    for (index = 0; index < 8; index = index + 1)
+      if (handshake_errors[index] != 0)
+        $display("xcheck: %0s wrong in %0d of %0d samples, first at cycle %0d (reset released after cycle %0d)",
+                 handshake_name(index), handshake_errors[index], checked, handshake_first[index], RESET_CYCLES);
+    for (index = 0; index < 16; index = index + 1)
+      if (scan_errors[index] != 0)
+        $display("xcheck: scan_out[%0d] unknown in %0d of %0d samples, first at cycle %0d",
+                 index, scan_errors[index], checked, scan_first[index]);
 
     if (errors == 0)
       $display("XCHECK PASS: every control output known in %0d sampled cycles (%0d in reset, %0d after release)",

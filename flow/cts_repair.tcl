@@ -1,0 +1,205 @@
+# Macro clock taps, axi_clk balance, then setup and hold repair at SS and FF
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/targets.tcl
+
+read_db $build/4_1_cts_tree.odb
+read_sdc constraints/func.sdc
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Rising clock edge at a pin, late (SS) or early (FF)
+proc arrival {pin side} {
+  if {$pin eq "NULL" || $pin eq ""} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+  if {$path eq "NULL"} { return "" }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc register_mean {clock side} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set value [arrival $pin $side]
+    if {$value eq ""} continue
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Macro taps
+# Each macro's two clock pins get a buffer of their own beside the macro, fed from a clk tree net that
+# arrives early enough, with delay buffers added in front until the pins come about 60 ps before the
+# flops' mean at FF. That lead lets a flop's clock-to-output alone cover the macros' 55 ps of derated
+# write hold there. At SS the lead is about twice as long, which the write paths can afford.
+set macro_early 60.0
+set tolerance 8.0
+set clk_mean [register_mean clk min]
+set clk_mean_slow [register_mean clk max]
+set target [expr {$clk_mean - $macro_early}]
+puts [format "clk register mean %.1f ps at FF (%.1f at SS), macro target %.1f ps at FF" $clk_mean $clk_mean_slow $target]
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL"} continue
+  set value [arrival [sta::find_pin [$inst getName]/Y] min]
+  if {$value eq ""} continue
+  lassign [$output getAvgXY] ok x y
+  lappend candidates [list [$output getNet] $value $x $y]
+}
+puts "Tap candidates: [llength $candidates] tree nets"
+
+# The latest net within reach that still leaves the buffer its time
+proc pick_tap {candidates x y latest reach} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net value net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $reach || $value > $latest} continue
+    if {$best eq "" || $value > [lindex $best 1]} { set best [list $net $value] }
+  }
+  return $best
+}
+
+set tap_master [[$block getDb] findMaster BUFx4_ASAP7_75t_L]
+set reach [expr {80 * $dbu}]
+set taps {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set buffer [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] connect $net
+  }
+  # The pins face outwards, so the buffer goes just outside the macro's pin edge.
+  lassign [[$inst findITerm rclk] getAvgXY] ok pin_x pin_y
+  set box [$inst getBBox]
+  set outside [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
+  $buffer setLocation $outside $pin_y
+  $buffer setPlacementStatus PLACED
+  # inst, buffer, head of the chain in front of it, allowance for the chain, pin position
+  lappend taps [list $inst $buffer $buffer 12.0 $outside $pin_y]
+  incr index
+}
+
+set delay_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set changed 0
+  set updated {}
+  foreach tap $taps {
+    lassign $tap inst buffer head allowance x y
+    set input [$head findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      set best [pick_tap $candidates $x $y [expr {$target - $allowance}] $reach]
+      if {$best eq ""} { error "no clk tree net within 80 um of [$inst getName] arrives early enough" }
+      $input connect [lindex $best 0]
+      set changed 1
+    }
+    lappend updated [list $inst $buffer $head $allowance $x $y]
+  }
+  set taps $updated
+  if {$changed || $round > 0} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
+  # Too late: pick an earlier net. Too early: one more delay buffer in front of the chain.
+  set updated {}
+  set settled 1
+  foreach tap $taps {
+    lassign $tap inst buffer head allowance x y
+    set pin [sta::find_pin [$inst getName]/rclk]
+    set miss [expr {[arrival $pin min] - $target}]
+    puts [format "Round %d: %s from %s, %.1f ps before the flop mean at FF, %.1f at SS" $round [$inst getName] \
+      [[[$head findITerm A] getNet] getName] [expr {$clk_mean - [arrival $pin min]}] \
+      [expr {$clk_mean_slow - [arrival $pin max]}]]
+    if {$miss > $tolerance} {
+      [$head findITerm A] disconnect
+      set allowance [expr {$allowance + $miss}]
+      set settled 0
+    } elseif {$miss < -$tolerance} {
+      set net [[$head findITerm A] getNet]
+      set delay [odb::dbInst_create $block [[$block getDb] findMaster BUFx2_ASAP7_75t_L] macro_clock_delay_$delay_count]
+      set link [odb::dbNet_create $block macro_clock_link_$delay_count]
+      $link setSigType CLOCK
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $link
+      [$delay findITerm Y] connect $link
+      [$delay findITerm A] connect $net
+      $delay setLocation [expr {round($x)}] [expr {round($y)}]
+      $delay setPlacementStatus PLACED
+      set head $delay
+      incr delay_count
+      set settled 0
+    }
+    lappend updated [list $inst $buffer $head $allowance $x $y]
+  }
+  set taps $updated
+  if {$settled} break
+}
+puts "Macro taps: $delay_count delay buffers"
+
+# The repair steps below must leave the taps as they are.
+foreach inst [$block getInsts] {
+  if {[regexp {^macro_clock_(tap|delay)_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
+# axi_clk against clk
+# The AXI tree has about 120 sinks and comes out far shorter than the core tree. Buffers at its root
+# bring the two means together at SS, so the crossing registers see the edges that the SDC assumes.
+set pin_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set difference [expr {[register_mean clk max] - [register_mean axi_clk max]}]
+  puts [format "axi_clk mean %.1f ps ahead of clk at SS" $difference]
+  if {$difference < 15.0} break
+  for {set step 0} {$step < max(1, int($difference / 40.0))} {incr step} {
+    set root [[$block findBTerm axi_clk] getNet]
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name axi_clk_delay_$added -location [list $x $y]
+    incr added
+  }
+  estimate_parasitics -placement
+}
+puts [format "Means after balance: clk %.1f ps at SS (%.1f at FF), axi_clk %.1f ps at SS (%.1f at FF), %d buffers" \
+  [register_mean clk max] [register_mean clk min] [register_mean axi_clk max] [register_mean axi_clk min] $added]
+
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_enable]
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+
+# Repair at SS and FF together
+# scan_enable is left free in this session, so that the shift links between neighbouring flops get their
+# hold buffers too.
+repair_design
+repair_timing -setup -hold -hold_margin 15 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_wns
+report_tns
+report_worst_slack -min
+write_db $build/4_cts.odb
