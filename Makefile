@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl constraints/func.sdc
 
-.PHONY: all ci bench-ci synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
 all: gds
 
@@ -262,3 +262,51 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Gate-level checks of our own: four-state reset simulation and scan shift simulation
+GATE := build/gatechecks
+SCAN_DB ?= $(BUILD)/3_place.odb
+
+check-xcheck: $(BUILD)/synth/1_synth.v $(GATE)/scan_netlist.v
+	scripts/xcheck_sim.sh rtl
+	scripts/xcheck_sim.sh $(BUILD)/synth/1_synth.v
+	scripts/xcheck_sim.sh $(GATE)/scan_netlist.v $(GATE)/xcheck_scan
+
+check-xcheck-final: $(FINAL)/6_final.odb
+	scripts/xcheck_sim.sh $(FINAL)/6_final.v $(GATE)/xcheck_final
+
+# The check must reject a netlist in which one AXI valid flop has lost its reset.
+check-xcheck-negative: $(BUILD)/synth/1_synth.v
+	@mkdir -p $(GATE)
+	python3 tests/gate/break_reset.py $< $(GATE)/xcheck_no_reset.v u_axi_regs.b_valid
+	@if scripts/xcheck_sim.sh $(GATE)/xcheck_no_reset.v $(GATE)/xcheck_no_reset > $(GATE)/xcheck_no_reset.txt; then \
+	  cat $(GATE)/xcheck_no_reset.txt; echo "FAIL  xcheck_sim passed a flop without reset"; exit 1; fi
+	@grep -q '^xcheck: s_axi_bvalid wrong' $(GATE)/xcheck_no_reset.txt || \
+	  { cat $(GATE)/xcheck_no_reset.txt; echo "FAIL  unknown s_axi_bvalid not reported"; exit 1; }
+	@echo "ok    xcheck_sim rejects the copy without reset:"
+	@grep -E '^xcheck(_sim)?:? ' $(GATE)/xcheck_no_reset.txt | grep -v 'before the first'
+
+$(GATE)/scan_netlist.v: $(SCAN_DB) scripts/scan_shift_sim.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(SCAN_DB) NETLIST=$@ $(OPENROAD) scripts/scan_shift_sim.tcl > $(GATE)/scan_netlist.log 2>&1 || \
+	  { tail -5 $(GATE)/scan_netlist.log; exit 1; }
+
+check-scan: $(GATE)/scan_netlist.v $(BUILD)/scan_chains.txt
+	python3 scripts/scan_shift_sim.py $< --chains $(BUILD)/scan_chains.txt --out $(GATE)/scan --threads $(THREADS)
+
+check-scan-final: $(FINAL)/6_final.odb $(BUILD)/scan_chains.txt
+	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v --chains $(BUILD)/scan_chains.txt --out $(GATE)/scan_final --threads $(THREADS)
+
+# The check must reject a copy with the SI nets of two flops on different chains exchanged, in the trace
+# and in the simulation.
+check-scan-negative: $(GATE)/scan_netlist.v $(BUILD)/scan_chains.txt
+	python3 tests/gate/break_chain.py $< $(GATE)/scan_swapped.v swap
+	@if python3 scripts/scan_shift_sim.py $(GATE)/scan_swapped.v --chains $(BUILD)/scan_chains.txt --keep-going \
+	  --out $(GATE)/scan_swapped --threads $(THREADS) > $(GATE)/scan_swapped.txt; then \
+	  cat $(GATE)/scan_swapped.txt; echo "FAIL  scan_shift_sim passed a netlist with two links swapped"; exit 1; fi
+	@grep -q '^scan: chain .* ends at scan_out' $(GATE)/scan_swapped.txt || \
+	  { cat $(GATE)/scan_swapped.txt; echo "FAIL  crossed chains not traced"; exit 1; }
+	@grep -q 'simulation: SCAN FAIL' $(GATE)/scan_swapped.txt || \
+	  { cat $(GATE)/scan_swapped.txt; echo "FAIL  simulation did not see the swap"; exit 1; }
+	@echo "ok    scan_shift_sim rejects the swapped copy:"
+	@grep -E '^scan: chain .*(ends|mismatches)|^scan_shift_sim' $(GATE)/scan_swapped.txt

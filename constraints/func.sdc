@@ -65,7 +65,15 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # South edge: scan
-# The chains are idle while scan_enable is 0, so scan_in is never sampled and scan_out carries nothing that a
-# receiver uses in this mode. Shift timing of both is in the shift mode's constraints.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# In this mode scan_enable is 0, so scan_in reaches no register through the scan muxes and scan_out only
+# shows the last flop of each chain, which nothing outside reads. The ports still get a budget, so that every
+# port is timed; 200 ps is what the south pins need for their own wiring, since the 1060 ps tester budget
+# belongs to the shift mode.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+set_load 10 $scan_outputs
+set_input_delay {*}$outside -max 200 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 200 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

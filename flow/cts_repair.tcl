@@ -49,9 +49,24 @@ set clk_mean_slow [register_mean clk max]
 set target [expr {$clk_mean - $macro_early}]
 puts [format "clk register mean %.1f ps at FF (%.1f at SS), macro target %.1f ps at FF" $clk_mean $clk_mean_slow $target]
 
+# Candidates are the buffers of the free-running clk tree. Nets behind a clock gate are left out, since
+# the gate's enable would stop the macros too.
+proc gated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 1 }
+    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] ne "clk"}] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1 }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return 1 }
+  }
+  return 1
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || [gated $inst]} continue
   set output [$inst findITerm Y]
   if {[$output getNet] eq "NULL"} continue
   set value [arrival [sta::find_pin [$inst getName]/Y] min]
@@ -59,21 +74,23 @@ foreach inst [$block getInsts] {
   lassign [$output getAvgXY] ok x y
   lappend candidates [list [$output getNet] $value $x $y]
 }
-puts "Tap candidates: [llength $candidates] tree nets"
+puts "Tap candidates: [llength $candidates] nets of the free-running clk tree"
 
-# The latest net within reach that still leaves the buffer its time
-proc pick_tap {candidates x y latest reach} {
+# The latest net within reach that still leaves the chain its time. A net feeds at most two macros, so
+# that the added wire does not slow the flops on it.
+proc pick_tap {candidates x y latest reach uses} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net value net_x net_y
     if {abs($net_x - $x) + abs($net_y - $y) > $reach || $value > $latest} continue
+    if {[dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= 2} continue
     if {$best eq "" || $value > [lindex $best 1]} { set best [list $net $value] }
   }
   return $best
 }
 
 set tap_master [[$block getDb] findMaster BUFx4_ASAP7_75t_L]
-set reach [expr {80 * $dbu}]
+set reach [expr {160 * $dbu}]
 set taps {}
 set index 0
 foreach inst [$block getInsts] {
@@ -100,21 +117,30 @@ set delay_count 0
 for {set round 0} {$round < 12} {incr round} {
   set changed 0
   set updated {}
+  set uses {}
+  foreach tap $taps {
+    set net [[[lindex $tap 2] findITerm A] getNet]
+    if {$net ne "NULL"} { dict incr uses [$net getName] }
+  }
   foreach tap $taps {
     lassign $tap inst buffer head allowance x y
     set input [$head findITerm A]
     if {[$input getNet] eq "NULL"} {
-      set best [pick_tap $candidates $x $y [expr {$target - $allowance}] $reach]
-      if {$best eq ""} { error "no clk tree net within 80 um of [$inst getName] arrives early enough" }
+      set best [pick_tap $candidates $x $y [expr {$target - $allowance}] $reach $uses]
+      if {$best eq ""} { error "no free-running clk tree net within 160 um of [$inst getName] arrives early enough" }
       $input connect [lindex $best 0]
+      dict incr uses [[lindex $best 0] getName]
       set changed 1
     }
     lappend updated [list $inst $buffer $head $allowance $x $y]
   }
   set taps $updated
+  # The taps load the trunk, so the flops' mean moves with them and is measured again each round.
   if {$changed || $round > 0} {
     estimate_parasitics -placement
-    sta::worst_slack_cmd max
+    set clk_mean [register_mean clk min]
+    set clk_mean_slow [register_mean clk max]
+    set target [expr {$clk_mean - $macro_early}]
   }
 
   # Too late: pick an earlier net. Too early: one more delay buffer in front of the chain.

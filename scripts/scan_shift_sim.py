@@ -322,16 +322,18 @@ def source_port(graph, net, limit=64):
 def trace_clock(graph, net, gates, problems):
     inversions = 0
     gated = False
+    stop = "a loop"
     for _ in range(128):
         if net is None:
-            return None, gated, inversions
+            return None, gated, inversions, "an open clock pin after %s" % stop
         driver = graph.drivers.get(net)
         if driver is None:
-            return None, gated, inversions
+            return None, gated, inversions, "net %s, which has no driver" % net
         if driver[0] == "port":
-            return driver[1], gated, inversions
+            return driver[1], gated, inversions, None
         instance = driver[1]
         cell = graph.cell(instance)
+        stop = "%s (%s)" % (instance, cell)
         if cell.startswith("ICG"):
             if instance not in gates:
                 port, flips, _ = source_port(graph, graph.pin_net(instance, "SE"))
@@ -346,8 +348,8 @@ def trace_clock(graph, net, gates, problems):
             inversions += 1
             net = graph.pin_net(instance, "A")
         else:
-            return None, gated, inversions
-    return None, gated, inversions
+            return None, gated, inversions, stop
+    return None, gated, inversions, stop
 
 
 # Forward trace of one link: the scan flop SI or the scan_out pin that a net reaches through
@@ -444,19 +446,29 @@ def trace_chains(graph):
 
     gates = {}
     clocks = {}
+    stops = {}
     gated_flops = 0
     for name in scan_flops:
         cell = graph.cell(name)
         if not cell.startswith("SDFH"):
-            problems.append("%s is %s, not a rising-edge SDFH" % (name, cell))
+            stops.setdefault("other cells", []).append(name)
         port, flips, _ = source_port(graph, graph.pin_net(name, "SE"))
         if port != "scan_enable" or flips % 2:
-            problems.append("%s: SE is not driven by scan_enable" % name)
-        root, gated, inversions = trace_clock(graph, graph.pin_net(name, "CLK"), gates, problems)
-        if root not in ("clk", "axi_clk") or inversions % 2:
-            problems.append("%s: clock does not come from clk or axi_clk without inversion" % name)
+            stops.setdefault("scan enable", []).append(name)
+        root, gated, inversions, stop = trace_clock(graph, graph.pin_net(name, "CLK"), gates, problems)
+        if root not in ("clk", "axi_clk"):
+            stops.setdefault("stops at " + (stop or "port " + root), []).append(name)
+        elif inversions % 2:
+            stops.setdefault("is inverted", []).append(name)
         clocks[root] = clocks.get(root, 0) + 1
         gated_flops += gated
+    for stop, flops in sorted(stops.items()):
+        if stop == "other cells":
+            problems.append("%d scan flops are not rising-edge SDFH, e.g. %s" % (len(flops), flops[0]))
+        elif stop == "scan enable":
+            problems.append("SE of %d scan flops is not driven by scan_enable, e.g. %s" % (len(flops), flops[0]))
+        else:
+            problems.append("clock of %d scan flops %s, e.g. %s" % (len(flops), stop, flops[0]))
     if plain:
         notes.append("%d plain flops or latches, not on any chain: %s" % (len(plain), ", ".join(sorted(plain)[:8])))
 
@@ -677,23 +689,26 @@ def main():
         print("scan: %d chains, lengths %d to %d, parities %s" %
               (len(chains), min(lengths), max(lengths), "".join(str(chain["parity"]) for chain in chains)))
         print("scan: %d scan flops, %d on chains; %d clock gates, %d held open by scan_enable, %d flops behind them; "
-              "clock roots %s" % (summary["scan_flops"], summary["on_chain"], summary["gates"], summary["open_gates"],
-                                  summary["gated_flops"], summary["clocks"]))
+              "clocked from %s" % (summary["scan_flops"], summary["on_chain"], summary["gates"], summary["open_gates"],
+                                    summary["gated_flops"],
+                                    ", ".join("%s %d" % (root or "neither port", count)
+                                              for root, count in sorted(summary["clocks"].items(), key=str))))
         for note in notes:
             print("scan: note: " + note)
         for problem in problems[:20]:
             print("scan: " + problem)
         if problems and not args.keep_going:
-            raise Failure("%d structural problems in the chains" % len(problems))
+            raise Failure("%d structural problem%s in the chains" % (len(problems), "s" * (len(problems) != 1)))
         if args.trace_only:
             if problems:
-                raise Failure("%d structural problems in the chains" % len(problems))
+                raise Failure("%d structural problem%s in the chains" % (len(problems), "s" * (len(problems) != 1)))
             print("scan_shift_sim PASS (%s): trace only, no simulation, %.0f s" % (name, time.time() - started))
             return 0
 
         verdict, seconds = simulate(args, chain_file, args.out)
         if problems:
-            raise Failure("%d structural problems in the chains, simulation: %s" % (len(problems), verdict))
+            raise Failure("%d structural problem%s in the chains, simulation: %s" %
+                          (len(problems), "s" * (len(problems) != 1), verdict))
         if not verdict.startswith("SCAN PASS"):
             raise Failure(verdict.replace("SCAN FAIL: ", ""))
         print("scan_shift_sim PASS (%s): %s, %d flops on %d chains, %s %.0f s, total %.0f s" %

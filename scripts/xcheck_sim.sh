@@ -52,7 +52,7 @@ done
 # Compile
 name=$(basename "$design" .v)
 log=$out/$name.log
-iverilog -g2012 -s xcheck_tb -o "$out/$name.vvp" tests/gate/xcheck_tb.v "${files[@]}" "$cells" \
+timeout "$limit" iverilog -g2012 -s xcheck_tb -o "$out/$name.vvp" tests/gate/xcheck_tb.v "${files[@]}" "$cells" \
   > "$out/$name.compile.log" 2>&1
 status=$?
 grep -v -e 'sorry: ifnone with an edge-sensitive path' -e 'Timing checks are not supported' \

@@ -73,3 +73,11 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses both synchronizers, and the tester holds the resets inactive for the whole shift"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

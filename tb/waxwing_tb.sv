@@ -681,7 +681,7 @@ module waxwing_tb;
     end
   end
 
-  // sequence helpers
+  // sequence tasks
   task automatic cycles(int count);
     repeat (count) @(tick_event);
   endtask

@@ -1,5 +1,9 @@
 // Test sequences of waxwing_tb, included inside the module
 
+  function automatic int egress_bound();
+    return 4 * scoreboard_entries + 8;
+  endfunction
+
   // windows used by several runs
   task automatic setup_windows();
     program_window(0, {8'hA5, 36'h0}, {8'hFF, 36'h0}, 1, 1);
@@ -56,10 +60,12 @@
     window_start = edges;
     egress_window_count = 0;
     egress_window_open = 1;
+    // The queues stay short here, so the egress bound is held from
+    // acceptance, which is stricter than from the head of a queue.
     for (int i = 0; i < 1500; i++) begin
       cycles(1);
-      if (model.oldest_pending_age(OP_WRITE) > 100 || model.oldest_pending_age(OP_LOAD) > 100) begin
-        fail($sformatf("a request has waited more than 100 cycles with egress ready (write %0d, load %0d)",
+      if (model.oldest_pending_age(OP_WRITE) > egress_bound() || model.oldest_pending_age(OP_LOAD) > egress_bound()) begin
+        fail($sformatf("a request has waited more than %0d cycles with egress ready (write %0d, load %0d)", egress_bound(),
                        model.oldest_pending_age(OP_WRITE), model.oldest_pending_age(OP_LOAD)));
         break;
       end
@@ -795,7 +801,7 @@
         drain("B3");
       end
       $display("polling: oldest pending write %0d cycles", worst);
-      if (worst > 200) fail($sformatf("a write waited %0d cycles behind polling loads", worst));
+      if (worst > egress_bound()) fail($sformatf("a write waited %0d cycles behind polling loads", worst));
     end
 
     // B8: reserved opcode and acknowledgment status
