@@ -4,13 +4,24 @@ Design review
 Before design work started, the plan was checked against the requirements by
 working concrete cases through it: ordinary operation (A), limits, errors and
 mode changes (B), and the area, pin, timing and power budgets (C). A second
-set of cases (R) was worked through the plan later. Every case below failed on
-the plan as it was written, and each fix is now part of the specification. No
-requirement was eased.
+set of cases (R) was worked through the plan later, and one more case (M1)
+came out of the protocol models after the R fixes were in. Every case below
+failed on the plan as it was written at the time, and each fix is now part of
+the specification. No requirement was eased.
 
-Bench runs are selected with the ``+test`` plusarg of the testbench, and model
-properties are named as they appear in the message model and the pipeline
-model. The last column says whether the cover has been run on the design.
+Bench runs are named by their ``+test`` plusarg, and the review and model
+cases inside a run by the label that the testbench gives them (A1, MC4 and so
+on). Model runs are named as in ``model/murphi/run.sh``, with the error that a
+counterexample variant must stop on, or the property that a fixed
+configuration must keep, in quotes. Flow checks are the scripts under
+``scripts/``.
+
+The last column says what has been run. Every bench run in ``design.json``
+passes in the sign-off bench check (a run from a clean clone: design 14 of 14
+items, bench 15 of 15 items, mutants 2 of 2 items). Every model run ended with
+its expected result (``make model``, 14 minutes). Placement runs P1 and P2 (32
+entries) and L1 (24 entries) have run. No clock-tree or routed run has a
+record yet, so no check on those databases has run.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +43,11 @@ model. The last column says whether the cover has been run on the design.
        granted slot after this cycle's update, and a queue that a grant
        empties during an append stays valid with the new slot as head and
        tail.
-     - ``+test=review`` (spacings swept), pipeline model ("forward from
-       another write than the youngest", "write left ahead of an older write
-       to its destination")
-     - not yet run
+     - ``+test=review`` (A1, spacings swept), ``+test=model_cases`` (MC1,
+       MC2), ``pipeline_grant_wins`` ("load went to the load FIFO while a
+       write was pending"), ``pipeline_queue_drop`` ("deadlock"),
+       ``pipeline_data``
+     - bench, model
    * - A2
      - The entry was released a cycle after the grant, from the header macro,
        while the slot was already free. A covered load then forwards from the
@@ -44,18 +56,19 @@ model. The last column says whether the cover has been run on the design.
      - The entry is released in the grant cycle from a flop array of entry
        numbers beside the link array, and a slot goes back to the free list
        only after its egress read (see also R1).
-     - ``+test=review`` with the free list nearly empty, pipeline model
-       ("slot rewritten before a forward read it")
-     - not yet run
+     - ``+test=review`` (A2, free list nearly empty), ``+test=model_cases``
+       (MC3), ``pipeline_early_return`` ("forward with no pending write" or
+       "slot rewritten before a forward read it")
+     - bench, model
    * - A3
      - A two-entry skid with a registered ready at the east pins lets the
        arbiter grant only twice in four cycles (about 27 GB/s), because the
        loop from grant to free place is four cycles.
      - serious
      - Grants are made on credits of a four-entry east buffer.
-     - ``+test=workload`` (throughput at least 54 GB/s),
-       ``+test=backpressure`` with ``egr_ready`` toggling
-     - not yet run
+     - ``+test=workload`` (throughput figure), ``+test=backpressure`` with
+       ``egr_ready`` toggling
+     - bench
    * - A4
      - A fence from source 1 held in S stalls every source for a whole
        acknowledgment round trip, although only source 1 must wait.
@@ -63,10 +76,10 @@ model. The last column says whether the cover has been run on the design.
      - The fence retires in S into a per-source fence bit, and later requests
        of that source are parked in an eight-entry hold queue that re-enters
        S ahead of new input.
-     - ``+test=fence`` (one source fencing, seven streaming), pipeline model
-       ("a fence never stalls another source"), message model ("request
-       passed its source's fence")
-     - not yet run
+     - ``+test=fence`` (one source fencing, seven streaming),
+       ``pipeline_fence_in_s`` ("a fence never stalls another source"),
+       ``messages`` ("request passed its source's fence")
+     - bench, model
    * - A5
      - With the macro clocks 50 ps late, a macro input must hold about 115 ps
        after the launching edge at FF, and about 800 inputs need three to
@@ -74,18 +87,20 @@ model. The last column says whether the cover has been run on the design.
      - serious
      - The macro clocks are tapped about 60 ps early, so the launching flop's
        clock to Q alone meets hold.
-     - clock-tree and routed run records (hold at FF on the macro pins, hold
-       buffer count)
+     - ``scripts/check_clock.tcl`` on the clock-tree and routed databases
+       (clock arrival at the macros and port registers), clock-tree and
+       routed run records (hold at FF on the macro pins, hold buffer count)
      - not yet run
    * - A6
      - Back-to-back forwards with ``rsp_ready`` low overrun or stall the
        response path.
      - minor
      - A forward takes a response credit in S, and the response buffer is
-       credited. Full-rate forwards are not required.
-     - ``+test=forward`` and ``+test=review`` with ``rsp_ready`` low,
-       pipeline model ("forward lost, no response credit")
-     - not yet run
+       credited with four entries, enough for one forward a cycle.
+     - ``+test=forward`` (latency figure), ``+test=review`` (A6,
+       ``rsp_ready`` low), ``pipeline_data`` ("forward lost"),
+       ``pipeline_no_holds``
+     - bench, model
    * - B1
      - After a core reset alone, late acknowledgments of 40 writes of source
        5 wrap its counter to 984, and its next fence waits for ever. Counting
@@ -98,10 +113,12 @@ model. The last column says whether the cover has been run on the design.
        integration notes require the transaction layer to be reset with the
        core.
      - ``+test=reset_core`` (late acknowledgments), ``+test=fence`` (fence
-       after a posted write with a delayed acknowledgment), message model
-       ("counter counts unacknowledged writes", and "acknowledgment of a
-       write that was never counted" with the transaction layer not reset)
-     - not yet run
+       after a posted write with a delayed acknowledgment),
+       ``+test=model_cases`` (MC11, MC12), ``messages_reset`` ("counter
+       counts unacknowledged writes", "acknowledgment of a write that was
+       never counted"), ``messages_late_ack`` ("request passed its source's
+       fence")
+     - bench, model
    * - B2
      - With ``egr_ready`` low for 20 cycles, ``rsp_ready`` low, a 129th write
        to one key or a miss on a full load FIFO, data is lost, because
@@ -110,10 +127,10 @@ model. The last column says whether the cover has been run on the design.
      - Credits at the egress and response buffers, a D hold on an empty free
        list and the S holds listed in the specification.
      - ``+test=backpressure`` (long back-pressure on every ready, 130 writes
-       to one block with egress stopped), pipeline model ("egress transfer
-       lost, east buffer full", "load lost, load FIFO full", "write buffer
-       overflow")
-     - not yet run
+       to one block with egress stopped), ``+test=model_cases`` (MC5),
+       ``pipeline_data`` ("egress transfer lost", "load lost", "write buffer
+       overflow"), ``pipeline_no_holds`` (stops on one of them)
+     - bench, model
    * - B3
      - A source polls a flag with one load a cycle. With strict load
        priority, misses take every grant and forwards every read, so no write
@@ -122,10 +139,11 @@ model. The last column says whether the cover has been run on the design.
      - When loads and writes both wait, loads take every other grant, and
        forward and egress reads alternate. A write that matches a load still
        in the load FIFO holds in S until that load is granted.
-     - ``+test=review`` (polling source, every write leaves within a bound),
-       pipeline model ("writes are granted within the bound", "egress reads
-       are served within the bound")
-     - not yet run
+     - ``+test=review`` (B3, every write leaves within the egress bound),
+       ``+test=model_cases`` (MC6, MC13), ``pipeline_load_first`` ("writes are
+       granted within the bound"), ``messages_no_key`` ("grant needs no age
+       order")
+     - bench, model
    * - B4
      - A window takes several register writes, so in traffic it holds a mix
        of old and new value and mask, and the two match stages can read
@@ -136,7 +154,7 @@ model. The last column says whether the cover has been run on the design.
        matched again. A request that matches no window is ordered.
      - ``+test=windows`` (windows moved under traffic, each class checked
        against one version)
-     - not yet run
+     - bench
    * - B5
      - Synthesis can merge the same-source signal into the forward logic, and
        repair can clone or buffer the forward, hold and status nets, leaving
@@ -144,22 +162,25 @@ model. The last column says whether the cover has been run on the design.
        enables of I and D, so the slack reserve was too small.
      - serious
      - The seven B1 nets are kept as single-driver nets (``keep``,
-       ``dont_touch``) feeding all their consumers, and the forward and hold
-       paths keep 150 ps of setup slack. The bit-7 flop is a spare on
-       ``clk``.
-     - kept-net check of the B1 ECO on the routed A0 database, routed A0
-       timing record, the B1 run
-     - not yet run
+       ``dont_touch``, each behind its own ``waxwing_keep_net``) feeding all
+       their consumers, and the forward and hold paths keep 150 ps of setup
+       slack. The bit-7 flop is a spare on ``clk``.
+     - ``scripts/check_respin_nets.tcl`` on each netlist and on the routed A0
+       database, routed A0 timing record, the B1 run
+     - on the S32b netlist only, where ``fence_in_s`` failed (no load);
+       P2 misses the reserve through ``hold_s`` (118.9 ps); routed and B1
+       not yet run
    * - B6
      - A synchronous-reset ready flop is still 1 at the edge that resets the
        logic behind it, and the AXI readies follow the core reset late, so a
        handshake completes into a reset.
      - minor
      - Every ready and valid output is gated with its domain's reset, and the
-       AXI readies with the core reset as well.
+       AXI readies with an ``axi_clk`` copy of the core reset as well.
      - ``+test=reset_core``, ``+test=reset_axi`` (reset asserted with valid
-       and ready high on each port)
-     - not yet run
+       and ready high on each port), ``scripts/xcheck_sim.sh`` (four-state
+       reset simulation)
+     - bench; no record of the four-state simulation
    * - B7
      - The AXI channel registers hold a write for one ``axi_clk`` cycle, which
        ``clk`` sees twice, so a write-one-to-clear can erase an event set in
@@ -167,8 +188,8 @@ model. The last column says whether the cover has been run on the design.
      - minor
      - A register write becomes one ``clk`` strobe, and a set wins over a
        clear in the same cycle.
-     - ``+test=review`` (clear in the cycle of an event)
-     - not yet run
+     - ``+test=review`` (B7, clear swept across an event)
+     - bench
    * - B8
      - The reserved opcode and a non-zero acknowledgment status had no
        defined outcome.
@@ -176,43 +197,46 @@ model. The last column says whether the cover has been run on the design.
      - The reserved opcode is consumed with no transfer and sets
        ``RESERVED_OPCODE``. An error lane still counts its writes and sets
        ``ACK_ERROR``.
-     - ``+test=review``
-     - not yet run
+     - ``+test=review`` (B8)
+     - bench
    * - C1
      - Spare groups of 1.11 um2 on a 30 um grid gave 0.36% of cell area
        instead of 2%, and a cell at the centre of a grid square was 30 um
        from a group along the route.
      - serious
-     - Groups of about 2.8 um2 (four scan flops, about 14 gates, ties) on a
-       grid of at most 20 um. At 20 um this core still gets only 45 groups
-       (125 um2), short of 2% of about 8,300 um2, so the grid is 15 um (84
-       groups).
-     - spare-cell script after placement (area share, worst distance)
-     - not yet run
+     - Groups of about 3.2 um2 (four scan flops, 14 gates, two ties) on a
+       grid of at most 20 um. The pitch is 17 um on the measured outline,
+       77 groups at 24 entries.
+     - spare report of the placement runs (area share, worst distance),
+       ``scripts/check_floorplan.tcl`` (spares)
+     - P1 (70 groups, 2.06%, worst 19.3 um), L1 (77 groups, 2.5%)
    * - C2
      - With the macros near the middle, the region west of them, which also
        takes the 1,220 west pins and the west column's pins, comes out near
        60% density, against about 19% in the east.
      - serious
      - The west column's edge is at about 60% of the core width.
-     - first placement record (density by region)
-     - not yet run
+     - ``scripts/check_floorplan.tcl`` (macro position), density by region
+       in a placement record
+     - check passed on P2; density by region not yet reported
    * - C3
      - Blockages do not remove rows, so endcaps, fillers and M1 or M2 rails
        still land under the keep-out.
      - minor
      - The row segments under the keep-out are cut before tap cells and the
        grid.
-     - ``scripts/check_floorplan`` in CI
-     - not yet run
+     - ``scripts/check_floorplan.tcl`` (keep-out rows, blockages, pins),
+       with its negative test
+     - passed on P2, negative test failed as intended
    * - C4
      - The outline was sized before the entry count was chosen.
      - minor
-     - The entry count is chosen by trial synthesis, the RTL is frozen, and
-       the outline is set at 52% of the frozen netlist before scan, taps,
-       spares and buffering.
-     - freeze record under ``runs/``
-     - not yet run
+     - The entry count is chosen by trial synthesis, and the flow sets the
+       outline at 52% of the synthesized netlist before scan, taps, spares
+       and buffering.
+     - *Synthesis and the scoreboard size* (S24, S32b, S40),
+       ``scripts/check_floorplan.tcl`` (starting utilization)
+     - S24, S32b, S40; check passed on P2
    * - R1
      - With the free list empty, loads L1 and L2 hit in consecutive cycles,
        and L2's write W is granted in L2's S cycle. Reads alternate, so L2's
@@ -220,11 +244,11 @@ model. The last column says whether the cover has been run on the design.
        back after two cycles and is overwritten by a new write, and L2
        returns the new data.
      - serious
-     - A slot returns only after its egress read and after every forward
-       decided up to and including its grant cycle has read the macros.
-     - ``+test=second_review``, pipeline model ("slot rewritten before a
-       forward read it")
-     - not yet run
+     - A slot returns only after its egress read and once no forward that
+       named it still waits for its read.
+     - ``+test=second_review`` (case 1), ``+test=model_cases`` (MC4),
+       ``pipeline_rule_five`` ("slot rewritten before a forward read it")
+     - bench, model
    * - R2
      - Source 5 has a write pending, then sends a fence and nine loads. Eight
        fill the hold queue and the ninth waits in S. When source 5 clears,
@@ -233,20 +257,23 @@ model. The last column says whether the cover has been run on the design.
      - serious
      - With the queue full and its head clear, the head and the request held
        in S are exchanged in one cycle.
-     - ``+test=second_review``, pipeline model (deadlock check and liveness
-       "drains")
-     - not yet run
+     - ``+test=second_review`` (case 2), ``+test=model_cases`` (MC8),
+       ``pipeline_full_hold`` ("deadlock"), deadlock check of
+       ``pipeline_fence``
+     - bench, model
    * - R3
      - Parked W2, F2, W3, W4 of source 5 re-enter after a first fence. F2 is
        in S but its fence bit is not yet set, so W3 looks clear and enters.
        W3 then either passes F2 or is parked behind W4 and leaves after it.
      - serious
-     - A head whose source has a fence in S is not clear, and a request that
-       has left the hold queue is never parked again.
-     - ``+test=second_review``, pipeline model ("requests of one source
-       passed S out of arrival order", "request passed its source's
-       fence")
-     - not yet run
+     - A head whose source has a fence passing S in this cycle is not clear
+       (narrowed by M1), and a request that has left the hold queue is never
+       parked again.
+     - ``+test=second_review`` (case 3), ``+test=model_cases`` (MC9),
+       ``pipeline_reentry_exempt`` ("request passed its source's fence"),
+       ``pipeline_reentry_park`` ("requests of one source passed S out of
+       arrival order")
+     - bench, model
    * - R4
      - ``axi_rst_n`` falls just before an ``axi_clk`` edge while an AXI write
        is in the channel registers. The asynchronous assertion reaches their
@@ -255,10 +282,10 @@ model. The last column says whether the cover has been run on the design.
      - serious
      - Both resets are synchronized on assertion as well as release, and the
        registered reset drives the flops and the port gates.
-     - ``+test=second_review`` (AXI reset while a window commit is on its
-       way to the core), sign-off timing and clock-domain crossing checks,
-       which now see every reset path as timed
-     - not yet run
+     - ``+test=second_review`` (case 4, AXI reset while a window commit is on
+       its way to the core), sign-off timing and clock-domain crossing
+       checks, which now see every reset path as timed
+     - bench; sign-off timing not yet run
    * - R5
      - A read is accepted, and ``rst_n`` alone is asserted before the core
        replies. The core forgets the read, ``s_axi_rvalid`` never rises, and
@@ -266,6 +293,18 @@ model. The last column says whether the cover has been run on the design.
      - serious
      - Every access pending at a core reset gets exactly one ``SLVERR``, and
        a late core reply is dropped.
-     - ``+test=reset_core`` and ``+test=second_review`` (accesses open
+     - ``+test=reset_core``, ``+test=second_review`` (case 5, accesses open
        across a core reset)
-     - not yet run
+     - bench
+   * - M1
+     - The fence-in-S rule of R3, taken literally, deadlocks with the
+       exchange of R2. A fence that must itself be parked stays in S while
+       the hold queue is full. When its source clears, the head is still not
+       clear, because a fence of its source is in S, so the exchange never
+       happens.
+     - serious
+     - Only a fence that passes S in this cycle makes the head of its source
+       not clear. A fence that holds in S or is being parked does not.
+     - ``pipeline_any_fence`` ("deadlock"), ``pipeline_fence`` and
+       ``pipeline_fence_deep`` (fixed rule), ``+test=model_cases`` (MC10)
+     - bench, model

@@ -7,4 +7,5 @@ Waxwing-OE
    specification
    interface
    integration
+   protocol_models
    design_review

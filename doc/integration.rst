@@ -38,8 +38,8 @@ holds its ready and valid outputs at 0 while the logic behind it is in reset.
      - Effect
    * - ``rst_n`` alone
      - All core state and every register are cleared, and traffic in flight
-       is discarded. AXI4-Lite accesses that were accepted and not yet
-       answered get one ``SLVERR`` response each.
+       is discarded. AXI4-Lite accesses that were accepted and whose response
+       is not yet offered get one ``SLVERR`` response each.
    * - ``axi_rst_n`` alone
      - Only the AXI4-Lite channel state is cleared. The registers and the
        traffic are kept.
@@ -116,8 +116,11 @@ transaction layer must not hold acknowledgments back until more writes come.
 Floorplan
 ---------
 
-The block is a rectangle of about 98 x 180 um (first cut). The measured
-outline is set at the RTL freeze and given in the block's LEF.
+The block is a rectangle about 180 um tall. Its width follows from the
+synthesized area, and at 24 scoreboard entries the core is about 115 um wide
+(placement run L1), against about 98 um in the plan. The die adds a margin of
+1.08 um on every side. The outline of the delivered revision is given in its
+LEF.
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +142,10 @@ outline is set at the RTL freeze and given in the block's LEF.
      -
 
 The request and response data pins on the west edge are ordered by 64-bit
-slice from north to south, with the headers and handshakes at the north end.
-The NoC bridge's bus should arrive in the same order, so that the two do not
-cross at the boundary.
+slice from north to south, with the headers and handshakes at the south end.
+The east edge follows the same order, with the acknowledgment word at its
+south end. The NoC bridge's and the transaction layer's buses should arrive in
+the same order, so that the two do not cross at the boundary.
 
 A 20 x 25 um area at the northeast corner of the block is left for the chip's
 process and thermal monitor. The block places no cells there, routes nothing

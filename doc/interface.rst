@@ -48,9 +48,13 @@ forward responses and egress transfers in flight are discarded. Acknowledgments
 that arrive during the reset are dropped. The AXI4-Lite side keeps running, but
 holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 from the
 first ``axi_clk`` edge after the core enters reset to the first one after it
-leaves. An access that it accepted before that edge and that has not received
-its response yet is completed with exactly one response, with ``SLVERR``. A
-late reply from the core to such an access is discarded.
+leaves. An access that it accepted before that edge and whose response is not
+yet offered is completed with exactly one response, with ``SLVERR``. A late
+reply from the core to such an access is discarded. A response already offered
+with ``OKAY`` when the core reset comes keeps its ``OKAY``, because AXI does
+not allow a payload to change while its valid is high. A write of which only
+the address or only the data was accepted before the core reset gets
+``SLVERR`` once its other half arrives, and is not applied.
 
 An AXI4-Lite reset alone (``axi_rst_n``) clears only the AXI4-Lite channel
 state: held addresses, held data and pending responses. The core keeps its
@@ -223,11 +227,13 @@ Each request has exactly one outcome.
      - Produces no transfer. Holds later requests of its own source until that
        source has no unacknowledged write.
    * - reserved opcode
-     - Consumed with no transfer. Sets ``RESERVED_OPCODE``.
+     - Consumed with no transfer. Sets ``RESERVED_OPCODE``. Never parked
+       behind a fence, so it takes effect even while its source is fenced.
 
-A write is pending from its acceptance until it is granted to egress. A write
-covers a load when every set bit of the load's dword mask is set in the write's
-dword mask.
+A write is pending from its acceptance until the end of the cycle in which it
+is granted to egress, so a load that reaches its order point in the grant
+cycle is still forwarded from it. A write covers a load when every set bit of
+the load's dword mask is set in the write's dword mask.
 
 Ordering
 ~~~~~~~~
@@ -249,9 +255,11 @@ fenced source pass it late (see Fences), and are ordered then.
 Egress arbitration
 ~~~~~~~~~~~~~~~~~~
 
-Destination queues with a write ready are served in round robin. When loads and
-writes both wait, loads take every other grant. The order among destinations is
-free for a checker, but no queue and no load waits for ever. While
+Destination queues with a write ready are served in round robin. The round
+robin runs over internal queue positions, which are assigned as blocks are
+allocated, not over destination numbers. When loads and writes both wait, a
+load is granted exactly when the previous grant was a write. The order among
+destinations is free for a checker, but no queue and no load waits for ever. While
 ``egr_ready`` is 1, a request at the head of its queue (a destination queue, or
 the load queue) leaves within 4 x ``SCOREBOARD_ENTRIES`` + 8 cycles: at most one
 write of every other destination and one load for each write go first, and a
@@ -262,8 +270,11 @@ Fences
 
 Each source has a counter of unacknowledged writes. It rises when a write of
 that source passes its order point and falls by each acknowledged count. It
-clamps at 0 and then sets ``UNDERFLOW``. A write whose source counter is at its
-maximum (1023) waits until the counter falls.
+clamps at 0 and then sets ``UNDERFLOW``. An acknowledgment is applied two
+cycles after its ``ack_valid``, against the writes that passed their order
+point before that cycle. An acknowledgment of more writes than that sets
+``UNDERFLOW``, even if a write of the same source passes in the same cycle. A write whose source counter is at
+its maximum (1023) waits until the counter falls.
 
 A fence whose source counter is 0 retires with no effect. Otherwise it sets its
 source's fence bit. A later request of a fenced source, or of a source that
@@ -277,8 +288,9 @@ Forward responses
 
 A forwarded load appears on ``rsp_valid`` at most 7 cycles after it was
 accepted on ``req_valid``, when no egress read competes for the write buffer in
-those cycles. Forward responses leave in the order in which their loads passed
-the scoreboard stage.
+those cycles (6 cycles in the current design). Forwards can follow each other
+at one a cycle while ``rsp_ready`` is 1. Forward responses leave in the order
+in which their loads passed the scoreboard stage.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -298,10 +310,20 @@ and no protection signals. It holds one write and one read at a time. A write
 address and its data are accepted independently (``s_axi_awready`` and
 ``s_axi_wready`` are each 1 while nothing of that kind is held), and the write
 is applied when both are held. The response follows, and nothing new of that
-kind is accepted until the response has been taken. Registers are written only
-in the byte lanes whose strobe is 1. A register write takes effect on exactly
-one ``clk`` edge. An access to an unlisted address reads 0 and writes nothing,
-with an ``OKAY`` response.
+kind is accepted until the response has been taken. A register write takes
+effect on exactly one ``clk`` edge. ``SLVERR`` is returned only for accesses
+that meet a core reset, and an ``SLVERR`` read returns data 0.
+
+The address is decoded on all 12 bits, so only the offsets listed below are
+registers. An access to any other address, including one that is not a
+multiple of 4 (0x005, for example), reads 0 and writes nothing, with an
+``OKAY`` response.
+
+Byte strobes apply as follows. The shadow registers are written only in the
+byte lanes whose strobe is 1. A ``STATUS`` clear, a ``WINDOW_CONTROL`` write
+and a ``WINDOW_COMMIT`` take effect only when ``s_axi_wstrb[0]`` is 1, and
+then act on the whole register. Any write to ``CROSS_SOURCE_FORWARDS`` clears
+it, whatever the strobes.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +344,8 @@ with an ``OKAY`` response.
      - ``CROSS_SOURCE_FORWARDS``
      - RO, write clears
      - Forwards whose write had another source tag than the load, saturating
-       at 0xFFFF in bits [15:0]. Any write clears it.
+       at 0xFFFF in bits [15:0]. Any write clears it, and a forward in the
+       cycle of the clear is counted after it, so the register then reads 1.
    * - 0x00C
      - ``PARAMETERS``
      - RO
@@ -392,7 +415,7 @@ core. An AXI4-Lite reset alone changes no register.
      - an acknowledgment that would take a source counter below 0
    * - 7
      - reserved
-     - reads 0 in revision A0
+     - never set in revision A0, reads 0
 
 Writing 1 to a bit clears it. An event in the same cycle as the clear wins, and
 the bit stays set.

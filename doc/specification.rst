@@ -12,8 +12,9 @@ and release the fences of their sources.
 
 What is seen at the ports (headers, outcomes, ordering, registers) is specified
 in *Interface*. This page describes how the block is built to meet it. Figures
-marked as estimates are first-cut figures, and the measured ones will follow
-in the run records under ``runs/`` as the flow reaches them.
+marked as plan estimates come from the first cut, made before any RTL existed.
+Where a run has since measured a figure, the measured one is given beside it
+with the name of the run (records under ``runs/``).
 
 Levels and clocks
 -----------------
@@ -101,20 +102,31 @@ A synchronous-reset ready flop would still show 1 at the edge that resets the
 logic behind it. Every ready and valid output is therefore the AND of its port
 flop and the inverted reset of its domain, one gate before the pin. The AXI
 readies (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are also gated
-with the core reset, since the register file behind them is on ``clk``. The
-core reset reaches several thousand flops within one ``clk`` cycle, so it gets
-its own buffer tree from the synchronizer.
+with the core reset, since the register file behind them is on ``clk``. They
+take it from a copy of ``core_reset`` registered on ``axi_clk``, not from
+``core_reset`` itself. The core reset can change at the ``clk`` edge halfway
+through an ``axi_clk`` cycle, and a path from there to the AXI ports has about
+80 ps (P1 failed on exactly this path). The copy lags by one ``axi_clk`` edge on
+assertion and on release. A core reset lasts at least four ``clk`` cycles, so an
+access accepted in the lag cycle still meets the reset and is answered with
+``SLVERR``. The core reset reaches several thousand flops within one ``clk``
+cycle, so it gets its own buffer tree from the synchronizer.
 
 A reset of one domain alone behaves as follows. The port view is given in
 *Interface*, under Clocks and resets.
 
-* A core reset clears all core state, including the window entries, the source
-  counters and the status register. Acknowledgments that arrive during it are
-  dropped. The AXI side keeps running with its readies held at 0. It answers
-  every access that it had accepted and not yet answered with exactly one
-  ``SLVERR`` response, and drops any reply that the core sends for such an
-  access after the reset. This keeps the AXI4-Lite master from waiting for ever
-  on a read or write response that the core has forgotten.
+* A core reset clears all core state, including the window entries, the
+  matcher's pre-hit register, the source counters and the status register.
+  Acknowledgments that arrive during it are dropped. The AXI side keeps running
+  with its readies held at 0. It answers every access that it had accepted and
+  not yet answered with exactly one ``SLVERR`` response, and drops any reply
+  that the core sends for such an access after the reset. This keeps the
+  AXI4-Lite master from waiting for ever on a read or write response that the
+  core has forgotten. A response that is already offered with ``OKAY`` when the
+  reset comes keeps its ``OKAY``, because AXI forbids changing a payload while
+  its valid is high. A write of which only the address or only the data was
+  held at the reset is marked, answered with ``SLVERR`` once its other half
+  arrives, and not applied.
 * An AXI reset clears only the channel registers (held address, held data,
   pending responses). The register file and the traffic are untouched. A
   register write that the core had already received as a strobe is applied.
@@ -159,7 +171,8 @@ Units
        the east pins
    * - forward response path
      - ``waxwing_response``
-     - credited buffer of at least two entries at the west pins
+     - four-entry credited buffer at the west pins (an output register and
+       three entries behind it)
    * - AXI4-Lite registers
      - ``waxwing_axi_regs``
      - channel registers on ``axi_clk``, register file and window shadow on
@@ -168,10 +181,13 @@ Units
      - ``waxwing_sram``, ``waxwing_clock_gate``, ``waxwing_reset_sync``
      - macro, ICG and reset synchronizer cells
 
-``SCOREBOARD_ENTRIES`` is the one sizing parameter. It defaults to 32, may
-be set from 24 to 40, and is chosen by trial synthesis before the RTL freeze.
-Fewer entries raise the stall rate but do not change the throughput. Entry
-numbers are 5 bits wide up to 32 entries and 6 bits above.
+``SCOREBOARD_ENTRIES`` is the one sizing parameter. It may be set from 24 to
+40 and is 24. Trial synthesis chose it (*Synthesis and the scoreboard size*
+under ``runs/``). Every allowed size comes out above 50,000 instances before
+placement adds taps, buffers and spares (S24 has 53,934 cells, S40 59,849), so
+the smallest size is the one nearest the target. Fewer entries raise the stall
+rate but do not change the throughput. Entry numbers are 5 bits wide up to 32
+entries and 6 bits above.
 
 The requirements list an age matrix in the scoreboard. We do not build one. The
 scoreboard keeps exactly one entry for each key, holding the youngest pending
@@ -212,31 +228,48 @@ S (scoreboard)
    write takes a response credit and is forwarded. A fence whose source has
    unacknowledged writes sets that source's fence bit and retires. A request of
    a source whose fence bit is set, or that still has requests in the hold
-   queue, is parked in the hold queue.
+   queue, is parked in the hold queue. A request with the reserved opcode is
+   never parked. It sets ``RESERVED_OPCODE`` and retires as soon as it reaches
+   S, whatever the state of its source.
 
 Forward
    The forward read reaches the data macros two cycles after S, and the data
    lands in the response buffer. Without an egress read competing for the read
-   port, a forwarded load appears on ``rsp_valid`` at most 7 cycles after it
-   was accepted.
+   port, a forwarded load appears on ``rsp_valid`` 6 cycles after it was
+   accepted (the bench's ``forward`` run measures 6 and checks against the
+   bound of 7 in *Interface*). The response buffer has four credits, which
+   covers the loop from S to the pins and back, so back-to-back forwards run
+   at one a cycle while ``rsp_ready`` is high.
 
 Egress
    Each cycle the arbiter makes at most one grant, and only while it holds a
    credit of the east buffer. The buffer has four entries because the loop
    from a grant to the return of its credit is four cycles, and a shallower
-   buffer halves the rate. Destination queues are served in round robin. A
-   queue is ready when it is not empty and the data write of its head has
-   finished. When loads and writes both wait, the load FIFO takes every other
-   grant. A granted write reads its data and header, which land in the east
-   buffer, and from the grant on every transfer stays in order to the east
-   pins. When a forward and an egress read want the data macros in the same
-   cycle, they take turns.
+   buffer halves the rate. Destination queues are served in round robin over
+   their positions in the queue table, which are allocated with the scoreboard
+   entries, not over destination numbers. A queue is ready when it is not
+   empty and the data write of its head has finished. When loads and writes
+   both wait, a load is granted exactly when the previous grant was a write.
+   A granted load leaves with data 0. A granted write reads its data and
+   header, which land in the east buffer, and from the grant on every transfer
+   stays in order to the east pins.
+
+   When a forward read and an egress read want the data macros in the same
+   cycle, the one that did not win the last contested cycle goes first, so
+   priority toggles on every contested cycle. An egress read also waits while
+   a forward of the same slot is still queued, which is how ordering rule 7
+   is kept.
 
 Holds
 ~~~~~
 
 A hold stops its stage and, through the clock-gate enables, every stage behind
-it. Nothing is dropped while a stage holds.
+it. Nothing is dropped while a stage holds. The S holds that depend on a
+structure filling up use its state at the start of the cycle. A load holds
+when the load FIFO is full at the start of the cycle, even if a load is
+granted in it, and grants and forwards count east and response credits in the
+same way. A write holds on a load-FIFO match against the entries at the start
+of the cycle, even if that load is granted in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +297,8 @@ it. Nothing is dropped while a stage holds.
      - that load is granted
    * - S
      - a write whose source counter is at 1023
-     - an acknowledgment lowers the counter
+     - an acknowledgment lowers the counter (the write passes one cycle
+       later, below)
    * - S
      - a request that must be parked, with the hold queue full and its head
        not clear
@@ -277,22 +311,29 @@ A fence never stalls the stream. It retires in S into its source's fence bit,
 and later requests of that source are parked in the eight-entry hold queue
 while the other sources keep flowing. A source is clear when its fence bit is
 0. The head of the hold queue re-enters S ahead of new input as soon as its
-source is clear. Three rules keep the queue correct:
+source is clear. These rules keep the queue correct:
 
-* A head whose source has a fence passing S in this cycle is not clear. The
-  fence bit is only set at the end of that cycle, so without this rule a
-  request parked behind a second fence of the same source would pass it. A
-  fence that holds in S, or that is itself being parked, does not block the
-  head. The protocol model showed that the wider rule (any fence of the source
-  in S) deadlocks against the exchange below when the queue is full.
 * A fence sets its source's fence bit only if the source counter, after this
-  cycle's increments and acknowledgments, is not 0.
+  cycle's increments and acknowledgments, is not 0. Otherwise it retires with
+  no effect. The fence bit clears in the cycle in which the counter reaches 0.
+* A head is clear when its source's fence bit is 0 and no fence of its source
+  passes S in this cycle. The fence bit is only set at the end of that cycle,
+  so without the second condition a request parked behind a second fence of
+  the same source would pass it. A fence that holds in S, or that is itself
+  being parked, does not block the head. The protocol model showed that the
+  wider rule (any fence of the source in S) deadlocks against the exchange
+  below when the queue is full.
 * A request that has left the hold queue is never parked again. It may still
   hold in S for any of the reasons above.
 * When the hold queue is full, its head is clear, and S holds a request that
   must be parked, the two are exchanged in one cycle. The head enters S and the
   held request takes the freed place at the tail. Without the exchange neither
   request can ever move, and the port stops for every source.
+
+The park decision uses the fence bit as registered at the start of the cycle.
+A request that enters S in the cycle in which its source's fence bit clears
+is therefore still parked, and, being the head of a clear source, re-enters S
+at once.
 
 For example, source 5 has one unacknowledged write, then sends a fence and
 nine loads. The fence sets the fence bit, eight loads fill the hold queue, and
@@ -322,17 +363,26 @@ every run, and the protocol models check the rules themselves.
    tail. In both cases the S update wins.
 #. A load forwards only from the youngest pending write of its block, and only
    when that write's dword mask covers the load's. In B1 the source tags must
-   also be equal.
+   also be equal. A write is pending until the end of its grant cycle, so a
+   load in S in the grant cycle of its youngest covering write is forwarded
+   from it.
 #. A fence holds its own source, and no other, until that source's counter is
    zero. The counter rises when a write of that source passes S and falls by
    each acknowledged count, for every class, posted included. It clamps at zero
-   and then sets ``UNDERFLOW``. A fence whose counter is already zero retires
-   with no effect.
-#. A slot returns to the free list only after its egress read, and after every
-   forward decided up to and including its grant cycle has read the data
-   macros. A fixed delay after the egress read is not enough, because a
-   forward can be pushed back by read-port alternation while a new write
-   already overwrites the slot.
+   and then sets ``UNDERFLOW``. An acknowledgment word reaches the counters two
+   cycles after ``ack_valid``. Its count is applied against the counter as it
+   was before this cycle's write, the result is clamped, and a write of the
+   same source passing S in that cycle then adds 1. ``UNDERFLOW`` can therefore
+   be set in a cycle that ends with the counter at 1. The limit of 1023 is
+   checked on the registered counter, so a write that holds at 1023 passes one
+   cycle after the acknowledgment that lowers it.
+#. A slot returns to the free list at the end of the first cycle, no earlier
+   than the cycle after its egress read, in which no forward that named the
+   slot is still waiting for its read. A fixed delay after the egress read is
+   not enough on its own, because a forward can be pushed back by read-port
+   alternation while a new write already overwrites the slot. The slot returns
+   two cycles after its egress read, and that read waits while a forward of
+   the same slot is still queued.
 #. Every request is matched against one version of each window (see Window
    match).
 #. A register write from AXI4-Lite takes effect at exactly one ``clk`` edge,
@@ -362,8 +412,10 @@ Liberty pins.
 Both clock pins of every macro are on ``clk`` and the write mask is tied high.
 A read returns the word from before the clock edge at which it is issued, and
 the data holds until the next read. The design never reads a slot in the cycle
-in which it is written. Data is written at the end of D and headers at the end
-of S, and a queue only becomes ready once both writes have finished. The
+in which it is written. Data is written at the end of D, and the header
+macros are written in every cycle in which a write sits in S, so the class
+stored is the one from the cycle in which the write passes. A queue only
+becomes ready once both writes have finished. The
 Liberty view gives 218 ps from clock to data and 50 ps of setup and of hold, at
 the typical corner only.
 
@@ -382,65 +434,93 @@ evaluate the long NOR-type compare in the next cycle. The *NAND-NOR TCAM
 Circuit Project Report*, Section III (Circuit Design, parts c and e), builds
 the same pipeline between its NAND and NOR arrays.
 
-We use the idea for timing rather than power. In D, the first stage compares
-address bits [43:36] of every enabled window and registers a 16-bit pre-hit
-vector. In S, the second stage compares the remaining bits of the windows
-whose pre-hit is set, picks the lowest matching window and gives its class.
-A window class of 0 is taken as ordered, and a request with no matching window
-is ordered. A request's own class in header bits [79:78], when not 0, overrides
-the window.
+In D, the first stage compares address bits [43:36] of every enabled window
+and registers a 16-bit pre-hit vector. In S, the second stage compares all 44
+bits of every window, gates the result with the pre-hit, picks the lowest
+matching window and gives its class. A window class of 0 is taken as ordered,
+and a request with no matching window is ordered. A request's own class in
+header bits [79:78], when not 0, overrides the window.
+
+In a TCAM array the pre-hit saves the power of the long compare. In standard
+cells the full compare in S costs about the same with or without it, so the
+pre-hit saves little here. We keep it for the structure of the reference
+method. The S compare has to cover all 44 bits anyway, because a request that
+re-enters from the hold queue has an all-ones pre-hit and was never compared in
+D against the window version in force. The window entries and the pre-hit register
+reset with the core, and the matcher's clock gates take ``scan_enable`` as
+their test enable like every other gate.
 
 Software writes a window through a shadow and a commit (registers in
-*Interface*). The commit applies the whole window at one ``clk`` edge. A
-request that sits between the two stages at that edge has the committed
-window's pre-hit bit forced to 1, so it is fully compared against the new
-version. A request that re-enters S from the hold queue gets an all-ones
+*Interface*). The commit is registered, so it applies the whole window at the
+``clk`` edge after its write strobe, still at exactly one edge. A request
+that sits between the two stages at that edge has the committed window's
+pre-hit bit set, so it is fully compared against the new version. A request that re-enters S from the hold queue gets an all-ones
 pre-hit vector. Every request is therefore matched against exactly one version
 of every window, the one in force when it passes S.
 
 Floorplan
 ---------
 
-Data flows from west to east, and the floorplan follows it. The outline is set
-once the RTL is frozen, so that the frozen netlist (standard cells as
-synthesized, before scan, taps, spares and buffering, plus the macros) fills
-52% of the core. The entry count must therefore be chosen first.
+Data flows from west to east, and the floorplan follows it. The flow sets the
+outline from the netlist that it reads, so that the synthesized standard cells
+(before scan, taps, spares and buffering) and the macros fill 52% of the core.
+The entry count therefore had to be chosen first.
 
 Outline
 ~~~~~~~
+
+The plan sized the outline from the estimated cell count in the size table
+below. Synthesis came out about 40% larger, so the core is wider than planned.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - First cut
-     - Basis
+     - Plan estimate
+     - Measured
+     - Run
    * - synthesized cells
-     - 6,400 um2 (estimate)
-     - the size table below
+     - 6,400 um2
+     - 8,582 um2 (24 entries), 9,006 um2 (32 entries)
+     - S24, S32b
    * - macros
      - 2,809 um2
-     - 10 x 8.36 x 33.6 um
-   * - core area
-     - 17,710 um2
-     - (6,400 + 2,809) / 0.52
+     - 2,809 um2 (10 x 8.36 x 33.6 um)
+     -
    * - core height
      - 180 um
-     - a column of five macros (168 um) and a 12 um strip at the south edge
-   * - core width
+     - 180.09 um
+     - P1
+   * - core width at 32 entries
      - 98.4 um
-     - core area / height
+     - 127.2 um
+     - P1
+   * - core width at 24 entries
+     -
+     - about 115 um
+     - L1
+   * - placed cell area
+     - 8,300 um2
+     - 10,794 um2 (32 entries)
+     - P1
+   * - utilization after placement
+     - 63%
+     - 59.4% (P1), 59.6% (P2), both at 32 entries
+     - P1, P2
 
 The height comes from the macros and the west pins. Five macros stacked flush
 with the north edge take 168 um and leave a strip of about 12 um at the south
 edge for the AXI4-Lite block, the clock and reset entry and the scan ports.
-The width then follows from the area. The measured outline will be given in the
-freeze record under ``runs/``.
+The flow rounds the height up to whole rows and the width up to four sites,
+and puts a margin of four rows (1.08 um) between the core and the die edge for
+the pins. The width then follows from the area, at 52% of (cells + 2,809 um2).
+L1 read a later 24-entry netlist than S24 (about 7,980 um2 of cells), which is
+why its core is narrower than S24's figure would give.
 
-Placement of the first cut adds scan flops (about 0.07 um2 more for each of
-about 15,350 flops), the clock tree, buffers, taps and spares, so we expect
-about 8,300 um2 of placed cells and an overall utilization near 63%
-(estimate).
+Placement adds scan flops, the scan-enable and port buffers, repair buffers,
+taps and spares. The plan expected about 8,300 um2 of placed cells and a
+utilization near 63%. P1 placed 10,794 um2 at 59.4%, lower than planned
+because the outline had grown with the synthesized area.
 
 Pins
 ~~~~
@@ -475,24 +555,32 @@ vertical layers M5 and M7.
      - 2,050 (M5, 48 nm) + 1,537 (M7, 64 nm)
      - 4%
 
-On the west edge the data bits are ordered by slice, so that slice k of
-``req_data`` and ``rsp_data`` sits at the height of the macro row that holds
-it. One macro row carries the pins of two slices (256 data pins in 33.6 um,
-against 1,225 tracks on M4 and M6, or 21%), and the header row carries the
-192 header pins and the handshakes.
+The table is worked at the plan outline. The measured south edge is longer
+(127.2 um in P1, about 115 um in L1), so its share is lower still.
+
+On the west edge the data bits are ordered by slice, so that slices k and k+4
+of ``req_data`` and ``rsp_data`` sit at the height of the macro row that holds
+them. One macro row carries the pins of two slices (256 data pins in 33.6 um,
+against 1,225 tracks on M4 and M6, or 21%). The 192 header pins and the
+handshakes take the rest of the edge, beside the header row and the south
+strip. The east edge follows the same order, with ``egr_data`` by slice from
+the north and ``egr_header``, the handshakes and ``ack_data`` towards the
+south, and it stops 1 um below the keep-out.
 
 Macros
 ~~~~~~
 
 The ten macros form two columns of five, back to back, flush with the north
-edge. The west edge of the west column is at about 60% of the core width
-(x = 59.0 um), which puts the columns between 59.0 and 75.8 um.
+edge. The west edge of the west column is at 60% of the core width, rounded
+to a site. At the plan outline that was x = 59.0 um. P1 put it at 76.1 um from
+the core's west edge, and L1 at about 69.2 um.
 
-* The west column holds ``u_header_0`` and slices 0 to 3 in R0, with its pins
+* The west column holds slices 0 to 3 and ``u_header_0`` in R0, with its pins
   facing west towards the logic.
-* The east column holds ``u_header_1`` and slices 4 to 7, mirrored (MY) so that
+* The east column holds slices 4 to 7 and ``u_header_1``, mirrored (MY) so that
   its pins face east.
-* The header pair is the top row, and slices k and k+4 share a row below it.
+* Slices k and k+4 share a row, slices 0 and 4 at the top, and the header pair
+  is the bottom row, just above the south strip.
 
 Each macro has its 210 signal pins on M4 along 31.8 um of one long edge, one
 pin every three M4 tracks. The back-to-back edges carry no pins, so the two
@@ -502,8 +590,8 @@ We put the columns at 60% of the width, not in the middle, because most of the
 logic is west of them. About 80% of the cells (the skids, scoreboard, matcher,
 queue table, fence control and response buffer) belong west of the columns,
 and the east region holds the east column's read capture, the east buffer and
-the acknowledgment input. With the synthesized area this gives the following
-first cut (estimate), against an average of 44% over all free rows:
+the acknowledgment input. At the plan outline this gave the following first
+cut (plan estimate), against an average of 44% over all free rows:
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +610,9 @@ first cut (estimate), against an average of 44% over all free rows:
      - 36%
 
 With the columns in the middle, the same cells put the west region near 60%
-and the east region under 20%. The first placement record will report the
-measured density by region.
+and the east region under 20%. ``scripts/check_floorplan.tcl`` checks the
+column position (it passed on P2), but no run record reports the density by
+region yet.
 
 Crossing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,36 +639,42 @@ the only horizontal signal layer over the columns. Signals that cross them:
      - about 900
 
 The columns are 168 um tall, which gives 2,625 M6 tracks, so the crossing uses
-about a third of them. For this reason we keep power straps off M6 over the
-macros.
+about a third of them. The plan therefore kept power straps off M6 over the
+macros (see Power grid for the grid as built).
 
 Keep-out
 ~~~~~~~~
 
 The chip's process and thermal monitor needs a 20 x 25 um area at the
-northeast corner of the die. Taking the die and core edges as equal (the worst
-case), it covers x from 78.4 to 98.4 um and y from 155 to 180 um. The row
-segments under it are cut before tap cells and the grid are built, so no
-endcap, filler or rail lands there. It also carries a placement blockage and a
+northeast corner of the die. The flow places it at the die corner, so it
+reaches 1.08 um less far into the core than it measures. The row segments
+under it are cut before tap cells and the grid are built, so no endcap,
+filler or rail lands there. It also carries a placement blockage and a
 routing blockage on M1 to M3, and no east pin lies beside it. M4 to M7 may
 cross it.
 
-The keep-out pinches the east region at the top. Between the east column and
-the keep-out there is a channel of about 2.6 um (first cut), beside most of
-the pin face of ``u_header_1``. That is why the header macro, with the fewest
-used data pins, sits in the top row. Its write-mask tie cells fit in the
-channel, and its other wires leave on M4 over the keep-out and turn down on
-M5 and M7 to cells below it. The floorplan check in CI will hold the placed design
-to these rules (``scripts/check_floorplan``).
+The keep-out pinches the east region at the top, beside the pin face of
+``u_data_slice_4``. The plan, at a 98.4 um core, left a channel of only
+2.6 um between the east column and the keep-out, and put the header macro in
+the top row for that reason. With the wider measured outline the channel is
+about 15 um in P1 and about 10 um in L1 (from the outline and macro
+positions, not measured on the layout), so the flow puts slices 0 and 4 at
+the top, next to their pins, and the headers at the bottom.
+``scripts/check_floorplan.tcl`` holds the placed design to the keep-out, pin,
+macro and layer rules, and passed on P2.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row, vertical straps on M5 and M7, and a
-mesh on M8 and M9 that carries the block's power pins. No signal routes on M8
-or M9. The M5 straps also run over the macros and reach the macros' M4 power
-pins, which span their full width. M6 gets no straps over the macros because
-the crossing signals need its tracks.
+The grid has M1 and M2 rails on every row, straps on M5, M6 and M7, and a
+mesh on M8 and M9 that carries the block's power pins. Each strap layer
+crosses the one below it, because the grid generator only places vias where
+two layers cross. No signal routes on M8 or M9. The M5 straps also run over
+the macros and reach the macros' M4 power pins, which span their full width.
+The M6 straps are a pair every 5.4 um and take about 12% of the M6 tracks.
+The plan kept M6 clear over the macros for the crossing signals. The grid as
+built does not exclude the macro area, and whether its M6 straps run over
+the columns has not been checked on a layout yet.
 
 Static IR drop must stay within 3% per rail (VDD and VSS each), measured from
 the M8 and M9 pins, with every macro taken at 2 mW. At the TT supply of 0.70 V
@@ -620,6 +715,14 @@ as follows:
 The hold from S fans out to the earlier stages as clock-gate enables, so it
 must also meet the setup of the ICG enable pins. Flops and clock buffers are LVT, and
 SLVT is used on critical paths only, within 35% of cells.
+
+So far timing has been measured only after placement, with ideal clocks. In
+P2 (32 entries) the worst ``clk`` path, from the S header into the underflow
+flag, has about 0.6 ns of slack, and SLVT is 7.5% of cells. The respin
+reserve of 150 ps is met through ``forward_s`` (233 ps) and missed through
+``hold_s`` (118.9 ps, from the S header to the S valid flop). The three AXI
+readies still failed there by 55 ps through the core reset, which the
+``axi_clk`` copy described under Resets removes.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -695,24 +798,29 @@ Test
 
 The block has full scan. Chains are stitched by location after global
 placement and connect ``scan_in[n]`` to ``scan_out[n]`` for 16 chains. The
-``axi_clk`` flops (about 150, estimate) are on their own chain, so no chain
-crosses between the two clock trees. The other 15 chains share the ``clk``
-flops, about 15,500 with the spare flops, or about 1,040 a chain (estimate).
-One load takes about 10.4 us at 100 MHz.
+``axi_clk`` flops (about 150, plan estimate) are on their own chain, so no
+chain crosses between the two clock trees. The other 15 chains share the
+``clk`` flops. The plan expected about 15,500 with the spare flops, or about
+1,040 a chain. P1 counted 16,713 scan flops at 32 entries, and S24 has 15,581
+flops before spares at 24 entries, so a ``clk`` chain holds about 1,050 flops
+at 24 entries and one load takes about 10.5 us at 100 MHz.
 
 The four flops of the two reset synchronizers are the only non-scan flops.
 ``scan_mode`` bypasses the synchronizers, so the reset pins reach the flops
 directly in every test mode. Clock gates are ICG cells
 (``ICGx1_ASAP7_75t_L``) behind ``waxwing_clock_gate``, with their test enable
-on ``scan_enable``, so every gated flop is clocked while shifting. A scan
-shift simulation is run through every chain.
+on ``scan_enable``, so every gated flop is clocked while shifting. The
+window matcher's own clock gates take ``scan_enable`` through a port of
+``waxwing_window_match`` for this reason. ``scripts/scan_shift_sim.py`` traces
+every chain in the scan netlist and simulates a shift through it, and
+``scripts/xcheck_sim.sh`` runs a four-state reset simulation of the RTL or a
+netlist.
 
 Spare cells
 -----------
 
 Spare groups are placed after global placement on a regular grid, so that
-every placed cell has a group within 25 um. A group is about 2.77 um2 by the
-library's cell sizes:
+every placed cell has a group within 25 um. A group holds:
 
 .. list-table::
    :header-rows: 1
@@ -721,24 +829,45 @@ library's cell sizes:
      - Count
    * - scan flop (``SDFHx1``)
      - 4
-   * - ``NAND2``, ``NOR2``, ``AOI22``, ``OAI22``, ``XNOR2``
+   * - ``NAND2``, ``NOR2``, ``AOI22``, ``OAI22``, ``XNOR2``, ``AO22``, ``INV``
      - 2 each
-   * - ``INV``
-     - 4
    * - ``TIEHI``, ``TIELO``
      - 1 each
 
-The ASAP7 library has no 2:1 multiplexer cell, so a multiplexer is built from
-an ``AOI22`` and an inverter. Spare inputs are tied. The spare flops are on
-``clk`` leaves and on the scan chains, like every other flop.
+The ASAP7 library has no 2:1 multiplexer cell, so the ``AO22`` stands in for
+one, with one select inverted. Gate inputs and flop D pins are tied to the
+group's ``TIELO``. The spare flops are on ``clk`` leaves and on the scan
+chains, like every other flop. The gates and ties are marked do-not-touch, so
+repair cannot resize or remove them.
 
-Spares must be at least 2% of the placed cell area, about 8,300 um2 by
-estimate, so at least 170 um2 or 62 groups. A 20 um grid gives only 45 groups
-(125 um2) on this core. We use a 15 um grid, 7 columns by 12 rows, or 84 groups (233 um2, about
-2.7% by estimate). A cell at the centre of a grid square is then 15 um from a
-group along the route. Sites that fall on a macro or the keep-out move to the
-nearest free rows, at most 8.4 um sideways for the macro columns. The spare
-script will measure the area share and the worst distance after placement.
+Spares must be at least 2% of the placed cell area. The plan, at about
+8,300 um2 of placed cells on a 98 um core, chose a 15 um grid of 84 groups
+(about 2.7%, plan estimate). The grid pitch is now set at 17 um and scales
+with the measured outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Groups
+     - Share of cell area
+     - Worst distance
+   * - plan (15 um grid)
+     - 84
+     - 2.7% (estimate)
+     - 15 um (estimate)
+   * - P1 (32 entries, earlier grid)
+     - 70
+     - 2.06%
+     - 19.3 um
+   * - L1 (24 entries, 17 um grid)
+     - 77
+     - 2.5%
+     - not yet reported
+
+A group is about 3.2 um2. Sites that fall on a macro or the keep-out move
+sideways to the nearest free row space. The worst distance is measured
+centre to centre along the rows by the placement report.
 
 Revision B1
 -----------
@@ -768,12 +897,20 @@ A0 is built so that both changes fit:
   hold.
 * ``STATUS`` bit 7 is reserved and reads 0 in A0. The fence-in-S and
   scoreboard-full signals already exist, and the bit's flop comes from a spare
-  group.
+  group. The ``STATUS`` read select already gates bits 0 to 2, so B1 only adds
+  bit 7 to its loads.
 * The nets below are kept as single-driver nets through synthesis and repair
   (``keep`` and ``dont_touch``), and every consumer of each is fed from that
   one net, so there is a single place to cut.
 * Paths through the forward decision and the S hold keep at least 150 ps of
-  setup slack in A0, room for one spare gate level and its detour.
+  setup slack in A0, room for one spare gate level and its detour (not yet
+  met through ``hold_s``, see Timing plan).
+* Each kept net passes through its own small module (``waxwing_keep_net``),
+  so synthesis sees one driver and cannot rebuild the function for each
+  consumer. ``scripts/check_respin_nets.tcl`` checks that each net has exactly
+  one driver and some loads. On the S32b netlist it failed for
+  ``fence_in_s``, which had no load, and the net has since been put behind
+  such a module. No run record shows the check on a later netlist yet.
 
 .. list-table::
    :header-rows: 1
@@ -800,18 +937,21 @@ A0 is built so that both changes fit:
      - the one-cycle ``clk`` strobe of a ``STATUS`` write
      - clears bit 7
    * - ``status_bit7_read_select``
-     - the read select of ``STATUS`` for bit 7
+     - the read select of ``STATUS``, which in A0 gates bits 0 to 2
      - returns bit 7
 
 Size
 ----
 
+The plan estimated the size by part, at 32 entries. Synthesis counts cells by
+kind rather than by part, so the measured figures are totals.
+
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Flops (estimate)
-     - Cells (estimate)
+     - Flops (plan estimate)
+     - Cells (plan estimate)
    * - skids, buffers and pipeline registers
      - 5,500
      - 11,000
@@ -840,6 +980,37 @@ Size
      - 15,350
      - 49,500
 
-The entry count is set by trial synthesis to bring the design nearest 50,000
-instances within the 24 to 40 range, and the outline follows from the frozen
-netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Entries
+     - Flops
+     - Cells
+     - Instances after placement
+   * - S24
+     - 24
+     - 15,581
+     - 53,934
+     -
+   * - S32b
+     - 32
+     - 16,453
+     - 56,155
+     -
+   * - P1 (from S32a)
+     - 32
+     - 16,713 scan flops
+     - 61,363
+     - 64,966
+   * - P2
+     - 32
+     -
+     -
+     - 64,509
+
+The logic came out larger than planned, and every allowed entry count is
+above 50,000 instances before placement. Eight scoreboard entries are worth
+about 3,000 cells and 950 flops, so 24 entries (the smallest allowed) is the
+size nearest 50,000. *Synthesis and the scoreboard size* under ``runs/``
+expects about 61,000 instances after placement at 24 entries.
