@@ -8,7 +8,7 @@ in the order that each address window asks for. It is one flat block in ASAP7
 at 850 MHz, with ten 128x64 register-file macros, full scan, clock gating and
 spare cells. Revision A0 is built here; B1 is a later metal-only respin.
 
-![Placed layout, run L1](runs/l1_place.png)
+![Placed layout, run C1](runs/c1_place.png)
 
 ## Status
 
@@ -21,18 +21,19 @@ names the run that made it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS | placed setup WNS at or above 0 ns (ideal clocks) | L1 placement |
-| AXI4-Lite clock | 2.352 ns, divided from `clk` | in the same placed timing | L1 placement |
-| Scan shift | 10 ns | not timed yet after the clock tree | |
+| Core clock | 1.176 ns (850 MHz) at SS | placed setup WNS +0.004 ns, ideal clocks | C1 |
+| AXI4-Lite clock | 2.352 ns, divided from `clk` | in the same placed timing | C1 |
+| Scan shift | 10 ns | not timed after a clock tree yet | |
 | Throughput | at least 54.0 GB/s | 54.42 GB/s | bench `+test=workload` |
 | Forward latency | at most 7 cycles | 6 cycles | bench `+test=forward` |
-| SLVT share | at most 35% of cells | 8.3% | L1 placement |
-| Starting utilization | 52% | 51.9% (core 115.3 x 180.1 um) | L1 floorplan |
-| Spare cells | at least 2% of cell area, within 25 um | 2.53%, worst 17.3 um | L1 placement |
-| Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, blockages in place | `make check-floorplan` |
+| SLVT share | at most 35% of cells | 8.4% | C1 |
+| Starting utilization | 52% | 51.9% (core 117.3 x 180.1 um) | C1 |
+| Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 17.7 um | C1 |
+| Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, blockages in place | C1, `make check-floorplan` |
 | Signal layers | M1 to M7 | not routed yet | |
 | Static IR drop | at most 3% | not run yet | |
-| Instances | about 50,000 | 53,934 synthesized at 24 entries | S24 |
+| Instances | about 50,000 | 57,115 placed at 24 entries, the smallest allowed | C1 |
+| B1 slack reserve | 150 ps on the forward and hold paths | 59 ps and 35 ps (missed) | C1 |
 
 ## Closed and open
 
