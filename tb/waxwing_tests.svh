@@ -82,6 +82,40 @@
     check_all_registers(1);
   endtask
 
+  // A forward takes at most every other read of the write buffer, so beside
+  // a continuous stream of forwards from one pending write, egress must
+  // still run at half rate or better. The writes ahead of the forwarded one
+  // are backed up with egress stopped, and once egress opens the 40 of them
+  // must leave within two cycles each, plus the pipeline.
+  task automatic forward_stream_share(string when);
+    int write_ids [$];
+    int load_id;
+    bit [43:0] flag;
+    longint opened;
+    longint span;
+    drain(when);
+    egr_mode = READY_LOW;
+    rsp_mode = READY_HIGH;
+    for (int i = 0; i < 40; i++) write_ids.push_back(send_write(120, make_address(8'h65, 400 + i % 8, 0), 33));
+    flag = make_address(8'h65, 500, 0);
+    void'(send_write(120, flag, 33));
+    for (int i = 0; i < 300; i++) begin
+      load_id = send_load(120, flag, 33);
+      if (i < 16) model.expect_outcome(load_id, EXPECT_FORWARD);
+    end
+    wait_accepted(load_id - 280, 200);
+    egr_mode = READY_HIGH;
+    opened = edges;
+    foreach (write_ids[i]) begin
+      wait_left(write_ids[i], egress_bound());
+      if (left_at[write_ids[i]] < 0) break;
+    end
+    span = edges - opened;
+    $display("%s: 40 queued writes left in %0d cycles beside the forwards", when, span);
+    if (span > 2 * 40 + 16) fail($sformatf("%s: 40 queued writes took %0d cycles beside a forward stream", when, span));
+    drain({when, ", forward stream"});
+  endtask
+
   // Uncontended forwards. Egress is stopped and backed up first, so no egress
   // read competes for the write buffer while the loads forward.
   task automatic test_forward();
@@ -215,6 +249,7 @@
       if (span > 600 * 5 / 4 + 40) fail($sformatf("600 requests with one forward in three took %0d cycles", span));
     end
     drain("forward");
+    forward_stream_share("forward stream");
     axi_check(REG_CROSS);
     check_all_registers(1);
   endtask
@@ -435,6 +470,25 @@
     stream_stop = 1;
     drain("AXI reset");
     check_all_registers(1);
+
+    // Capture mode (scan_mode 1, scan_enable 0) with both resets released.
+    // The reset pins then reach the flops directly, and the block must run
+    // as in functional mode.
+    begin
+      @(drive_event);
+      scan_mode = 1;
+      cycles(8);
+      axi_check(REG_ID);
+      axi_write(REG_VALUE_LO, 32'h5CA4_0001);
+      axi_check(REG_VALUE_LO, 0);
+      void'(send_write(60, make_address(8'h66, 1, 0), 12));
+      void'(send_load(60, make_address(8'h66, 1, 0), 12));
+      drain("capture mode");
+      axi_check(REG_STATUS, 0);
+      @(drive_event);
+      scan_mode = 0;
+      cycles(4);
+    end
   endtask
 
   // fences
@@ -632,6 +686,43 @@
     check_all_registers(1);
   endtask
 
+  // Queue positions and scoreboard entries are handed out lowest first, so
+  // with 17 short queues ahead, four long queues take positions 17 to 20.
+  // Once the short ones have left, each long queue gets a write to a new
+  // block, which takes a low scoreboard entry behind the queue's head. That
+  // entry must be released at the grant of that write: a later load to the
+  // block misses and leaves on egress.
+  task automatic queue_positions(string when);
+    int short_ids [$];
+    int load_id;
+    drain(when);
+    egr_mode = READY_LOW;
+
+    // fill the egress buffer, so nothing more is granted
+    for (int i = 0; i < 4; i++) void'(send_write(89, make_address(8'h61, 1, i), 30));
+    cycles(30);
+
+    for (int i = 0; i < 17; i++) short_ids.push_back(send_write(200 + i, make_address(8'h62, 100 + i, 0), 30));
+    for (int queue = 0; queue < 4; queue++) begin
+      for (int i = 0; i < 10; i++) void'(send_write(300 + queue, make_address(8'h63, 200 + queue, i), 30));
+    end
+    wait_requests_sent();
+    cycles(10);
+
+    egr_mode = READY_HIGH;
+    foreach (short_ids[i]) wait_left(short_ids[i], 400);
+    egr_mode = READY_LOW;
+    for (int queue = 0; queue < 4; queue++) void'(send_write(300 + queue, make_address(8'h64, 300 + queue, 0), 30));
+    wait_requests_sent();
+    drain(when);
+
+    for (int queue = 0; queue < 4; queue++) begin
+      load_id = send_load(300 + queue, make_address(8'h64, 300 + queue, 0), 30);
+      model.expect_outcome(load_id, EXPECT_EGRESS);
+    end
+    drain({when, ", queue positions"});
+  endtask
+
   // back-pressure on every ready
   task automatic test_backpressure();
     longint accepted_before;
@@ -698,6 +789,7 @@
     cycles(200);
     drain("all queues");
     scoreboard_capacity("all queues");
+    queue_positions("queue positions");
 
     // loads that miss, with egress stopped
     egr_mode = READY_LOW;
