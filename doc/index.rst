@@ -7,5 +7,6 @@ Waxwing-OE
    specification
    interface
    integration
+   verification
    protocol_models
    design_review
