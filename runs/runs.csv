@@ -4,3 +4,4 @@ trial synthesis 40 entries,S40,synthesis,,,,,,9621,59849,
 first placement 32 entries,P1,detailed placement,-0.090,-0.834,0.018,0,,10794,64966,59.4
 placement with setup repair 32 entries,P2,detailed placement,-0.055,-0.156,0.019,0,,10804,64509,59.6
 CI flow on a clean clone 24 entries,C1,detailed placement,0.004,0.000,0.018,0,,9845,57115,59.9
+respin reserve attempt step 3 (not merged),R1,detailed placement,0.013,0.000,,0,,,56354,
