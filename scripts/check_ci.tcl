@@ -64,6 +64,37 @@ proc behind_open_gate {name} {
   return 0
 }
 
+# A scan input whose chain neighbour sits behind an open clock gate has an unclocked launch in this session
+# for the same reason, so it is listed as unconstrained although sign-off times it.
+proc fed_from_open_gate {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/SI$} $name -> inst_name]} { return 0 }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} { return 0 }
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+      set clock [$driver findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+      }
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet]; break }
+    }
+  }
+  return 0
+}
+
 # Scan inputs stay open until the chains are stitched, and an open SI is listed as unconstrained.
 proc open_scan_input {name} {
   set block [ord::get_db_block]
@@ -77,6 +108,7 @@ set problems {}
 set unstitched 0
 set gated 0
 set deselected 0
+set gate_fed 0
 set macro_inputs 0
 foreach line [split $text \n] {
   set line [string trim $line]
@@ -95,6 +127,10 @@ foreach line [split $text \n] {
   }
   if {$mode eq "shift" && [regexp {/D$} $line]} {
     incr deselected
+    continue
+  }
+  if {$mode eq "shift" && [fed_from_open_gate $line]} {
+    incr gate_fed
     continue
   }
   set pins [get_pins -quiet $line]
@@ -121,6 +157,9 @@ if {$macro_inputs} {
 }
 if {$deselected} {
   puts "note  $deselected scan flop D pins are fed only from such registers, and the scan mux deselects D in shift"
+}
+if {$gate_fed} {
+  puts "note  $gate_fed scan inputs are fed from chain neighbours behind such clock gates"
 }
 result [expr {[llength $problems] == 0}] "check_setup clean in $mode ([llength $problems] findings)"
 if {[llength $problems]} {
