@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 set swapped 0
 foreach inst [$block getInsts] {
   if {$swapped > 0.4 * $cells} break
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
   set twin [[$block getDb] findMaster ${base}_ASAP7_75t_SL]
