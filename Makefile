@@ -1,4 +1,4 @@
-# Waxwing-OE: synthesis through placement, checks and sign-off entry points
+# Waxwing-OE: synthesis to GDS, checks and sign-off entry points
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/waxwing
@@ -236,7 +236,7 @@ signoff: gds
 	for target in check-layout check-layout-negative check-clock check-clock-negative check-ci-final; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	start=$$(date +%s); \
-	signoff run signoff/waxwing.toml --out build/signoff/full || status=1; \
+	signoff run signoff/waxwing.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
 	exit $$status
 

@@ -6,10 +6,9 @@ source flow/targets.tcl
 read_db $build/5_1_grt.odb
 set reports $build/reports
 file mkdir $reports
-lassign $signal_layers bottom top
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $reports/5_route_drc.rpt -output_maze $build/logs/maze.log \
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $build/logs/maze.log \
   -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $reports/drt_antennas.log

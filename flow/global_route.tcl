@@ -36,8 +36,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 # Timing repair
+# Hold gets the kit's HB delay cells, as in the clock-tree stage.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 10 -verbose} message]} {
+  puts "Hold repair stopped: $message"
+}
+set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

@@ -5,3 +5,7 @@ first placement 32 entries,P1,detailed placement,-0.090,-0.834,0.018,0,,10794,64
 placement with setup repair 32 entries,P2,detailed placement,-0.055,-0.156,0.019,0,,10804,64509,59.6
 CI flow on a clean clone 24 entries,C1,detailed placement,0.004,0.000,0.018,0,,9845,57115,59.9
 respin reserve attempt step 3 (not merged),R1,detailed placement,0.013,0.000,,0,,,56354,
+L1 placement with scan chains 24 entries,L1P,detailed placement,0.007,0.000,,,,9674,,60.1
+L1 clock tree and repair at SS and FF,L1C,clock tree,0.000,0.000,0.002,,,,,
+L1 global route and repair,L1G,global route,0.000,0.000,0.002,0,,11056,,66.7
+L1 detailed route (stopped in iteration 1),L1R,detailed route,,,,0,24580,11056,,66.7

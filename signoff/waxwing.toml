@@ -81,3 +81,7 @@ input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The fakeregfile's Liberty gives it about a microwatt, far below a real 128x64 register file at this clock.
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
