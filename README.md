@@ -33,7 +33,7 @@ size, so that RTL fixes do not move the layout under it.
 | Starting utilization | 52% | 51.9% (core 117.3 x 180.1 um) | C1 |
 | Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 17.7 um | C1 |
 | Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, blockages in place | C1, `make check-floorplan` |
-| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow | L1 |
+| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; the first detailed-route iteration left 24,580 markers, mostly M2 and M3, and was stopped | L1 |
 | Static IR drop | at most 3% | not run yet | |
 | Instances | about 50,000 | 57,115 placed at 24 entries, the smallest allowed size | C1 |
 | B1 slack reserve | 150 ps through the respin nets | 59 ps (`forward_s`) and 35 ps (`hold_s`), missed | C1, R1 |
@@ -58,8 +58,8 @@ Closed:
 
 Open (`signoff/pending` lists the misses of our own checks):
 
-- Detailed routing, GDS, the full `signoff run` in both modes, IR drop, and
-  `make signoff` end to end.
+- Detailed routing (M2 and M3 too crowded in L1), GDS, the full `signoff run`
+  in both modes, IR drop, and `make signoff` end to end.
 - RTL freeze, and coverage in CI (one coverage run reached 99.8% of lines and
   98.75% of branches).
 - The respin slack reserve of 150 ps (`respin_slack_reserve`).
