@@ -15,8 +15,8 @@ spare cells. Revision A0 is built here; B1 is a later metal-only respin.
 The design is **not signed off**. The RTL, testbench, protocol models and the
 flow through detailed placement are in place and pass in CI (`make ci`). Layout
 run L1 has its clock tree and a clean global route; detailed routing, the GDS
-and the full `signoff run` are the open work. Figures below come from commit
-`40d417a` and its run records in `runs/`. C1 placed the RTL as committed; L1
+and the full `signoff run` are the open work. Figures below come from the run records in `runs/` as of commit `df1ab2e`.
+C1 ran `make ci` on commit `b38b7b3`, whose RTL is the RTL of `df1ab2e`. L1
 holds a netlist synthesized earlier from the same architecture at the same
 size, so that RTL fixes do not move the layout under it.
 
