@@ -14,7 +14,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 
 RTL := $(sort $(wildcard rtl/*.v))
-SETUP := flow/setup.tcl flow/targets.tcl constraints/func.sdc
+SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl constraints/func.sdc
 
 .PHONY: all ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
@@ -233,7 +233,8 @@ flow-ci: place
 # Everything from the RTL to a signed-off GDS, with the project's own checks
 signoff: gds
 	@status=0; \
-	for target in check-layout check-layout-negative check-clock check-clock-negative check-ci-final; do \
+	for target in check-layout check-layout-negative check-clock check-clock-negative check-ci-final \
+	  check-xcheck-final check-xcheck-negative check-scan-final check-scan-negative; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	start=$$(date +%s); \
 	signoff run signoff/waxwing.toml -j $(THREADS) --out build/signoff/full || status=1; \
@@ -250,9 +251,10 @@ model:
 bench:
 	signoff run signoff/waxwing.toml --only lock,design,bench
 
-# The test command that CI runs: the lock, the testbench with its mutants, and the flow through placement
+# The test command that CI runs: the lock, the testbench with its coverage and mutants, and the flow
+# through placement
 bench-ci:
-	signoff run signoff/waxwing.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/waxwing.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci:
 	@status=0; \

@@ -211,6 +211,7 @@ detailed_placement
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/respin_reserve.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 set_max_fanout 24 [current_design]

@@ -5,6 +5,7 @@ source flow/targets.tcl
 
 read_db $build/3_3_scan_chains.odb
 read_sdc constraints/func.sdc
+source flow/respin_reserve.tcl
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -7,11 +7,18 @@ source flow/targets.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/respin_reserve.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# Layer adjustments
+# The first detailed route at a flat 0.25 left most of its markers on M2 and M3, so global routing keeps
+# more of their tracks free for pin access and pushes the rest upward (0 overflow in a trial on run L1).
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Shift links keep their hold repair, as in the clock-tree stage.
 unset_case_analysis [get_ports scan_enable]

@@ -18,6 +18,15 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set band [expr {round(2.16 * $dbu)}]
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set out_gate [$db findMaster AND2x2_ASAP7_75t_L]
+
+# Test mode after its port buffer
+# Each chain's last bit passes an AND with scan_mode on its way out. In functional mode the chain ends on
+# whatever flop is nearest the edge, often one without reset, and scan_out would stay unknown after reset.
+# insert_buffer appends a number to the buffer's name, so the buffer is found as the port's only load.
+set scan_mode_loads [[[$block findBTerm scan_mode] getNet] getITerms]
+if {[llength $scan_mode_loads] != 1} { error "scan_mode should have its port buffer as only load" }
+set scan_mode_net [[[[lindex $scan_mode_loads 0] getInst] findITerm Y] getNet]
 
 # Clock domain of a flop
 # Before the tree a clock pin sees its port through clock gates and, at most, port buffers.
@@ -170,10 +179,16 @@ foreach chain $chains {
     }
     odb::dbInst_destroy $inst
   }
+  set gate [odb::dbInst_create $block $out_gate scan_out_${index}_gate]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set net [odb::dbNet_create $block scan_chain_${index}_out]
+  [$gate findITerm Y] connect $net
   set buffer [odb::dbInst_create $block $port_buffer scan_out_${index}_buffer]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   lassign [centre [lindex $chain end]] x y
+  place_near $gate $x $y
   place_near $buffer $x $y
 
   puts $report "$index end scan_out\[$index\] $clock [expr {$position % 2}]"

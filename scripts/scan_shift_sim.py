@@ -288,6 +288,10 @@ def is_inverter(cell):
     return re.match(r"(INV|CKINV)", cell) is not None
 
 
+def is_and2(cell):
+    return cell.startswith("AND2")
+
+
 def is_scan_flop(cell):
     return cell.startswith("SDF")
 
@@ -381,6 +385,13 @@ def link_targets(graph, net):
                 output = graph.pin_net(instance, "Y")
                 if output:
                     pending.append((output, inversions + 1))
+            elif is_and2(cell) and pin in ("A", "B"):
+                # The scan_out gate passes the bit only where its other input is scan_mode itself.
+                other = graph.pin_net(instance, "B" if pin == "A" else "A")
+                port, gate_inversions, _ = source_port(graph, other)
+                output = graph.pin_net(instance, "Y")
+                if port == "scan_mode" and gate_inversions % 2 == 0 and output:
+                    pending.append((output, inversions))
     return targets
 
 
