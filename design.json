@@ -13,6 +13,7 @@
     "rtl/waxwing_queue_table.v",
     "rtl/waxwing_order_control.v",
     "rtl/waxwing_write_buffer.v",
+    "rtl/waxwing_credit_buffer.v",
     "rtl/waxwing_egress.v",
     "rtl/waxwing_response.v",
     "rtl/waxwing.v"

@@ -167,12 +167,12 @@ Units
      - 64 source counters of 10 bits, 64 fence bits
    * - egress arbiter and path
      - ``waxwing_egress``
-     - round-robin pointer, four-entry load FIFO, four-entry credited buffer at
-       the east pins
+     - round-robin pointer, four-entry load FIFO, four-entry credited buffer
+       (``waxwing_credit_buffer``) at the east pins
    * - forward response path
      - ``waxwing_response``
-     - four-entry credited buffer at the west pins (an output register and
-       three entries behind it)
+     - four-entry credited buffer (``waxwing_credit_buffer``) at the west pins,
+       an output register and three entries behind it
    * - AXI4-Lite registers
      - ``waxwing_axi_regs``
      - channel registers on ``axi_clk``, register file and window shadow on

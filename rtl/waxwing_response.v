@@ -110,100 +110,25 @@ module waxwing_response (
     read_header <= queue_head[95:0];
   end
 
-  // Response buffer behind the pin register
-  reg              out_valid;
-  reg  [2:0]       buffer_valid;
-  reg  [2:0]       buffer_write_select;
-  reg  [2:0]       buffer_read_select;
-  wire [3*608-1:0] buffer_entry;
+  // Response buffer
+  wire [607:0] rsp_transfer;
 
-  wire out_load = ~out_valid | rsp_ready;
-  wire buffer_empty = ~|buffer_valid;
-  wire buffer_pop = out_load & ~buffer_empty;
-  wire buffer_push = read_valid & ~(out_load & buffer_empty);
-
-  generate
-    for (entry = 0; entry < 3; entry = entry + 1) begin : gen_buffer
-      wire         gated_clk;
-      reg  [607:0] response;
-
-      waxwing_clock_gate u_gate (
-        .clk(clk),
-        .enable(buffer_push & buffer_write_select[entry]),
-        .test_enable(scan_enable),
-        .gated_clk(gated_clk)
-      );
-
-      always @(posedge gated_clk) begin
-        response <= {read_header, read_data};
-      end
-
-      assign buffer_entry[608*entry +: 608] = response;
-    end
-  endgenerate
-
-  reg [607:0] buffer_head;
-
-  always @(*) begin
-    buffer_head = 608'd0;
-    for (position = 0; position < 3; position = position + 1) begin
-      buffer_head = buffer_head | ({608{buffer_read_select[position]}} & buffer_entry[608*position +: 608]);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      buffer_valid <= 3'd0;
-      buffer_write_select <= 3'd1;
-      buffer_read_select <= 3'd1;
-      out_valid <= 1'b0;
-    end else begin
-      buffer_valid <= (buffer_valid & ~({3{buffer_pop}} & buffer_read_select)) | ({3{buffer_push}} & buffer_write_select);
-      if (buffer_push) begin
-        buffer_write_select <= {buffer_write_select[1:0], buffer_write_select[2]};
-      end
-      if (buffer_pop) begin
-        buffer_read_select <= {buffer_read_select[1:0], buffer_read_select[2]};
-      end
-      if (out_load) begin
-        out_valid <= ~buffer_empty | read_valid;
-      end
-    end
-  end
-
-  wire         out_clk;
-  reg  [95:0]  out_header;
-  reg  [511:0] out_data;
-
-  // rsp_ready only opens this gate and moves the buffer pointers.
-  waxwing_clock_gate u_out_gate (
+  waxwing_credit_buffer #(
+    .WIDTH(608)
+  ) u_response_buffer (
     .clk(clk),
-    .enable(out_load & (~buffer_empty | read_valid)),
-    .test_enable(scan_enable),
-    .gated_clk(out_clk)
+    .core_reset(core_reset),
+    .scan_enable(scan_enable),
+    .credit_take(forward_s),
+    .credit_available(response_credit),
+    .arrive_valid(read_valid),
+    .arrive_data({read_header, read_data}),
+    .out_valid(rsp_valid),
+    .out_ready(rsp_ready),
+    .out_data(rsp_transfer)
   );
 
-  always @(posedge out_clk) begin
-    out_header <= buffer_empty ? read_header : buffer_head[607:512];
-    out_data <= buffer_empty ? read_data : buffer_head[511:0];
-  end
-
-  // Credits
-  reg [2:0] credit;
-
-  wire response_done = out_valid & rsp_ready;
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      credit <= 3'd4;
-    end else begin
-      credit <= credit - {2'd0, forward_s} + {2'd0, response_done};
-    end
-  end
-
-  assign response_credit = credit != 3'd0;
-  assign rsp_valid = out_valid & ~core_reset;
-  assign rsp_header = out_header;
-  assign rsp_data = out_data;
+  assign rsp_header = rsp_transfer[607:512];
+  assign rsp_data = rsp_transfer[511:0];
 
 endmodule
