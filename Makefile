@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl constraints/func.sdc
 
-.PHONY: all ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all eco ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
 all: gds
 
@@ -132,6 +132,21 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/detail_route.sha
 
 route: $(BUILD)/5_2_route.odb
 
+# Timing ECO on the routed database
+$(BUILD)/5_2_route.spef: export DATABASE = $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.spef: export SPEF = $(BUILD)/5_2_route.spef
+$(BUILD)/stamps/extract.sha: $(BUILD)/5_2_route.odb flow/setup.tcl flow/extract.tcl FORCE
+	$(stamp)
+$(BUILD)/5_2_route.spef: $(BUILD)/stamps/extract.sha
+	$(call run_stage,flow/extract.tcl)
+
+$(BUILD)/stamps/eco.sha: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(SETUP) flow/eco.tcl FORCE
+	$(stamp)
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.sha
+	$(call run_stage,flow/eco.tcl)
+
+eco: $(BUILD)/5_3_eco.odb
+
 # Final database and GDS
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it. Streamed with paths from
 # anywhere else, the GDS would lose its vias with only a warning.
@@ -141,7 +156,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-$(BUILD)/stamps/final.sha: $(BUILD)/5_2_route.odb $(SETUP) flow/final.tcl FORCE
+$(BUILD)/stamps/final.sha: $(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl FORCE
 	$(stamp)
 $(FINAL)/6_final.odb: $(BUILD)/stamps/final.sha
 	$(call run_stage,flow/final.tcl)
@@ -237,7 +252,7 @@ signoff: gds
 	  check-xcheck-final check-xcheck-negative check-scan-final check-scan-negative; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	start=$$(date +%s); \
-	signoff run signoff/waxwing.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run signoff/waxwing.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
 	echo "signoff $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
 	exit $$status
 

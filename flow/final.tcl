@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # Fill every row gap. Decap cells stay out, because a cell added after routing can break spacing to wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

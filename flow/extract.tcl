@@ -1,0 +1,10 @@
+# Parasitics of a routed database for the ECO stage
+# Extraction drops the router's patch wires from the database in memory, so it runs in a session of its
+# own that writes nothing but the SPEF.
+
+source flow/setup.tcl
+
+read_db $::env(DATABASE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
