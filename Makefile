@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl constraints/func.sdc
 
-.PHONY: all eco ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
 all: gds
 
@@ -233,6 +233,27 @@ check-clock-negative: $(BUILD)/3_place.odb
 	@echo "ok    check_clock rejects a database without a tree:"
 	@grep '^FAIL' $(BUILD)/checks/check_clock_broken.log
 
+# check_reserve.tcl holds the setup slack through hold_s and forward_s to the 150 ps respin reserve. The
+# stitched database, before any repair, lacks the reserve, so the check must fail on it.
+check-reserve: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/checks
+	DATABASE=$< $(OPENROAD) scripts/check_reserve.tcl > $(BUILD)/checks/check_reserve.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|check_)' $(BUILD)/checks/check_reserve.log; exit $$status
+
+check-reserve-final: $(FINAL)/6_final.odb
+	@mkdir -p $(BUILD)/checks
+	DATABASE=$< $(OPENROAD) scripts/check_reserve.tcl > $(BUILD)/checks/check_reserve_final.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|check_)' $(BUILD)/checks/check_reserve_final.log; exit $$status
+
+check-reserve-negative: $(BUILD)/3_3_scan_chains.odb
+	@mkdir -p $(BUILD)/checks
+	@if DATABASE=$< $(OPENROAD) scripts/check_reserve.tcl > $(BUILD)/checks/check_reserve_broken.log 2>&1; then \
+	  echo "FAIL  check_reserve passed the database before repair"; exit 1; fi
+	@grep -q '^FAIL  hold_s: worst setup slack' $(BUILD)/checks/check_reserve_broken.log || \
+	  { echo "FAIL  short reserve not reported"; exit 1; }
+	@echo "ok    check_reserve rejects the database before repair:"
+	@grep '^FAIL' $(BUILD)/checks/check_reserve_broken.log
+
 check-ci: $(BUILD)/3_place.odb
 	scripts/check_ci.sh $(BUILD)/3_place.odb $(BUILD)/checks
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_respin_nets.tcl | grep -E '^(ok|FAIL|note|respin)'
@@ -242,6 +263,8 @@ flow-ci: place
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-negative || status=1; \
 	$(MAKE) --no-print-directory check-ci || status=1; \
+	$(MAKE) --no-print-directory check-reserve || status=1; \
+	$(MAKE) --no-print-directory check-reserve-negative || status=1; \
 	signoff run signoff/waxwing.toml --early $(BUILD)/3_place.odb --out build/signoff/early || status=1; \
 	exit $$status
 
@@ -249,7 +272,8 @@ flow-ci: place
 signoff: gds
 	@status=0; \
 	for target in check-layout check-layout-negative check-clock check-clock-negative check-ci-final \
-	  check-xcheck-final check-xcheck-negative check-scan-final check-scan-negative; do \
+	  check-xcheck-final check-xcheck-negative check-scan-final check-scan-negative check-reserve-final \
+	  check-reserve-negative; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	start=$$(date +%s); \
 	signoff run signoff/waxwing.toml -j $(THREADS) --record --out build/signoff/full || status=1; \

@@ -1,0 +1,63 @@
+# Setup slack through the respin decision nets against the 150 ps reserve, at SS with func.sdc alone
+# DATABASE picks the layout; a database without a clock tree is timed with ideal clocks.
+
+source flow/setup.tcl
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { set tree 1; break }
+}
+set ::clock_tree_built $tree
+read_sdc constraints/func.sdc
+if {$tree} { set_propagated_clock [all_clocks] }
+source $platform/setRC.tcl
+
+# Parasitics
+# Extracted on a routed database, estimated from placement before that
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated at placement"
+}
+puts "check_reserve: [file tail $::env(DATABASE)], clocks [expr {$tree ? "propagated" : "ideal"}], parasitics $parasitics"
+
+set reserve_ps 150
+set failures 0
+foreach name {hold_s forward_s} {
+  set nets [get_nets -hierarchical *$name]
+  if {[llength $nets] != 1} {
+    puts "FAIL  $name: [llength $nets] nets match"
+    incr failures
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -through $nets]
+  if {[llength $paths] == 0} {
+    puts "FAIL  $name: no timed path passes it"
+    incr failures
+    continue
+  }
+  # The SDC sets ps as its time unit, and properties come in it.
+  set slack_ps [get_property [lindex $paths 0] slack]
+  set line [format "%s: worst setup slack %.1f ps, reserve %d ps" $name $slack_ps $reserve_ps]
+  if {$slack_ps >= $reserve_ps} {
+    puts "ok    $line"
+  } else {
+    puts "FAIL  $line"
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "check_reserve: $failures failed"
+  exit 1
+}
+puts "check_reserve: all passed"
