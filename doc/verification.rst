@@ -51,7 +51,8 @@ Results
 -------
 
 The figures below are from ``signoff run signoff/waxwing.toml --only
-lock,design,bench,mutants`` on the RTL of the commit that added this page.
+lock,design,bench,coverage,mutants``, which is the first half of ``make ci``,
+on the frozen RTL (commit ``4a1d877``, ``runs/rtl_freeze.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +70,8 @@ lock,design,bench,mutants`` on the RTL of the commit that added this page.
    * - mutants
      - 30 of 30 drawn caught, 19 of 20 in control logic
    * - coverage
-     - 99.8% of lines and 98.75% of branches, from one run of the coverage
-       check before the last testbench changes; not yet part of CI
+     - 99.8% of lines (490 of 491) and 99.1% of branches (222 of 224),
+       limit 90% of each; part of CI since the RTL freeze
 
 Gate-level simulation of the synthesized netlist passed every run from three
 random starts and from all ones once, on the netlist of run L1. It has not run

@@ -357,25 +357,23 @@ if {!$chains_expected && $stitched == 0} {
       incr length
       set net [[$flop findITerm QN] getNet]
     }
-    # The last QN reaches its port through the output buffer and any repair buffers after it.
+    # The last QN reaches its port through the scan_mode gate, the output buffer and any repair buffers.
     set ends_at_port 0
-    for {set depth 0} {$depth < 6 && $net ne "NULL" && !$ends_at_port} {incr depth} {
-      foreach other [$net getBTerms] {
-        if {[$other getName] eq "scan_out\[$index\]"} { set ends_at_port 1 }
-      }
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-          set output [[$iterm getInst] findITerm Y]
-          foreach other [[$output getNet] getBTerms] {
-            if {[$other getName] eq "scan_out\[$index\]"} { set next [$output getNet] }
+    set nets [expr {$net eq "NULL" ? {} : [list $net]}]
+    for {set depth 0} {$depth < 6 && [llength $nets] && !$ends_at_port} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getBTerms] {
+          if {[$other getName] eq "scan_out\[$index\]"} { set ends_at_port 1 }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|AND2)} [[[$iterm getInst] getMaster] getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
           }
-          if {$next eq "NULL"} { set candidate [$output getNet] }
         }
       }
-      if {$next eq "NULL" && [info exists candidate]} { set next $candidate }
-      unset -nocomplain candidate
-      set net $next
+      set nets $next
     }
     result [expr {$length > 0 && $ends_at_port}] "chain $index: $length flops, [expr {$ends_at_port ? "ends at" : "does not reach"}] scan_out\[$index\]"
     incr on_chain $length
