@@ -20,8 +20,9 @@ The last column says what has been run. Every bench run in ``design.json``
 passes in the sign-off bench check (a run from a clean clone: design 14 of 14
 items, bench 15 of 15 items, mutants 2 of 2 items). Every model run ended with
 its expected result (``make model``, 14 minutes). Placement runs P1 and P2 (32
-entries) and L1 (24 entries) have run. No clock-tree or routed run has a
-record yet, so no check on those databases has run.
+entries), L1 and L2 (24 entries) have run. L2 has a clock-tree and a
+global-route record, and its detailed route has not finished, so no check on a
+routed database has run.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,8 @@ record yet, so no check on those databases has run.
      - ``scripts/check_clock.tcl`` on the clock-tree and routed databases
        (clock arrival at the macros and port registers), clock-tree and
        routed run records (hold at FF on the macro pins, hold buffer count)
-     - not yet run
+     - L2 clock tree: macro pins 70.3 to 78.3 ps ahead of the register mean at
+       FF, hold met at +2 ps after repair; routed not yet run
    * - A6
      - Back-to-back forwards with ``rsp_ready`` low overrun or stall the
        response path.
@@ -166,10 +168,11 @@ record yet, so no check on those databases has run.
        their consumers, and the forward and hold paths keep 150 ps of setup
        slack. The bit-7 flop is a spare on ``clk``.
      - ``scripts/check_respin_nets.tcl`` on each netlist and on the routed A0
-       database, routed A0 timing record, the B1 run
-     - on the S32b netlist only, where ``fence_in_s`` failed (no load);
-       P2 misses the reserve through ``hold_s`` (118.9 ps); routed and B1
-       not yet run
+       database, ``scripts/check_reserve.tcl`` (150 ps through ``hold_s`` and
+       ``forward_s``), routed A0 timing record, the B1 run
+     - all seven nets single-driver on the L2 netlist and placement (in CI);
+       reserve met at L2 placement (175.0 and 162.5 ps) and global route;
+       routed and B1 not yet run
    * - B6
      - A synchronous-reset ready flop is still 1 at the edge that resets the
        logic behind it, and the AXI readies follow the core reset late, so a
@@ -180,7 +183,8 @@ record yet, so no check on those databases has run.
      - ``+test=reset_core``, ``+test=reset_axi`` (reset asserted with valid
        and ready high on each port), ``scripts/xcheck_sim.sh`` (four-state
        reset simulation)
-     - bench; no record of the four-state simulation
+     - bench; four-state simulation passes on the L2 global-route netlist
+       (``runs/l2_signoff.rst``), after it failed on ``scan_out`` in G1
    * - B7
      - The AXI channel registers hold a write for one ``axi_clk`` cycle, which
        ``clk`` sees twice, so a write-one-to-clear can erase an event set in
@@ -209,7 +213,8 @@ record yet, so no check on those databases has run.
        77 groups at 24 entries.
      - spare report of the placement runs (area share, worst distance),
        ``scripts/check_floorplan.tcl`` (spares)
-     - P1 (70 groups, 2.06%, worst 19.3 um), L1 (77 groups, 2.5%)
+     - P1 (70 groups, 2.06%, worst 19.3 um), L2 (77 groups, 2.49%, worst
+       18.1 um)
    * - C2
      - With the macros near the middle, the region west of them, which also
        takes the 1,220 west pins and the west column's pins, comes out near
@@ -218,7 +223,8 @@ record yet, so no check on those databases has run.
      - The west column's edge is at about 60% of the core width.
      - ``scripts/check_floorplan.tcl`` (macro position), density by region
        in a placement record
-     - check passed on P2; density by region not yet reported
+     - check passed on P2 and in CI; L2 global route: 68% west of the
+       macros, 53% east, so the west is still crowded
    * - C3
      - Blockages do not remove rows, so endcaps, fillers and M1 or M2 rails
        still land under the keep-out.

@@ -1,0 +1,163 @@
+L2: make signoff from a clean checkout
+======================================
+
+L2 is the first run of ``make signoff THREADS=8`` on a clean clone, from
+synthesis of the frozen RTL towards GDS and the full sign-off. The clone was
+made from commit ``9bb451c`` and placed next to the locked limits, so that the
+lock is compared. While detailed routing ran, the clone was brought to commit
+``a9f6072``. That changed only scripts of stages that had not started yet
+(``flow/extract.tcl``, ``scripts/check_floorplan.tcl``) and added
+``scripts/check_reserve.tcl``, so every stage before the detailed route ran
+from ``9bb451c`` as committed.
+
+Stage times
+-----------
+
+Times are wall clock on 8 threads, from ``logs/stage_times.txt``. The
+clock-tree repair and the first detailed-route iteration shared the machine
+with trial runs, and took longer than in L1 for that reason and because of the
+respin reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 259 s
+     - 49,508 cells
+   * - floorplan, scan replacement, power grid
+     - 42 s
+     - core 117.5 x 180.1 um at 52.0%
+   * - global placement
+     - 267 s
+     -
+   * - spares, scan stitching
+     - 27 s
+     - 77 spare groups, 16 chains
+   * - detailed placement and setup repair
+     - 80 s
+     - setup WNS +0.041 ns (SS, ideal clocks)
+   * - clock tree
+     - 55 s
+     - 2,060 tree buffers
+   * - macro taps, balance, repair at SS and FF
+     - 2,699 s
+     - setup 0, hold +2 ps, 6,153 hold buffers
+   * - global route and repair
+     - 1,356 s
+     - 0 overflow, setup -0.35 ps against the reserve, hold +2 ps
+   * - detailed route
+     - running
+     - 21,195 markers after the first iteration (60 min)
+
+Placement
+---------
+
+.. image:: l2_placement.png
+
+From ``reports/place_summary.txt``::
+
+   setup_wns_ns 0.041
+   instances 57313
+   utilization_pct 59.8 (cells and macros over the core)
+   slvt_pct 8.8
+   spare_groups 77
+   spare_area_pct 2.49
+   spare_worst_distance_um 18.1 (_52528_)
+
+Each scan chain now leaves through an AND with ``scan_mode`` before its port
+buffer. On the global-route netlist of L2 the four-state reset simulation
+(``scripts/xcheck_sim.sh``) passes, with every control output known in 72
+sampled cycles, and the scan shift simulation passes on all 16 chains (16,059
+flops, longest chain 1,063). In run G1, ten ``scan_out`` bits had stayed
+unknown after reset, because their chains ended on flops without reset.
+
+Clock tree
+----------
+
+``scripts/check_clock.tcl`` on ``4_cts.odb``, with parasitics estimated from
+placement and the tree on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk`` insertion, mean and range
+     - 429.7 ps, 402.1 to 461.4 ps
+     - 250.9 ps, 233.3 to 270.5 ps
+   * - ``axi_clk`` insertion, mean
+     - 432.0 ps
+     - 250.1 ps
+   * - port registers, worst off the mean (bound 58.8 ps)
+     - 26.0 ps
+     - 17.2 ps
+   * - macro clock pins, ahead of the register mean
+     - 102.2 to 133.4 ps
+     - 70.3 to 78.3 ps
+
+The macro taps took 6 delay buffers and the ``axi_clk`` balance 13 buffers.
+Estimated at TT on the unrepaired tree, the worst clock-pin slew is 52.9 ps
+against sign-off's 60 ps for ASAP7.
+
+Respin reserve
+--------------
+
+The flow now times every path through ``hold_s`` and ``forward_s`` 150 ps short
+of the period (``flow/respin_reserve.tcl``). ``scripts/check_reserve.tcl``,
+which uses the committed SDC alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``hold_s``
+     - ``forward_s``
+   * - C1 placement, before the change
+     - 35.1 ps
+     - 59.2 ps
+   * - L2 placement
+     - 175.0 ps
+     - 162.5 ps
+   * - L2 global route (placement parasitics, propagated clocks)
+     - 170.5 ps
+     - 167.6 ps
+
+The routed figure is still open.
+
+Global route
+------------
+
+The adjustments are now 0.5 on M2, 0.4 on M3 and 0.15 above, after L1's first
+detailed-route iteration left most of its markers on M2 and M3::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              272203        147197           54.08%             0 /  0 /  0
+   M3              488867        289127           59.14%             0 /  0 /  0
+   Total          2735943        924274           33.78%             0 /  0 /  0
+
+After the first route the setup WNS was -18.5 ps, most of it the reserve, and
+hold -7.4 ps. The repair added 6 slew buffers, 4 setup buffers and 437 hold
+buffers, and left setup at -0.35 ps against the reserve and hold at +2 ps.
+
+Detailed route
+--------------
+
+Pin access found an access point for every pin (232,025 pins, none without).
+The first iteration left 21,195 markers, against 24,580 in L1::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0    809      0    145      0    133      0     21      0      5      0      0
+   Metal Spacing      218    390      0   1208      0    494      0    212      0      9      0      0
+   Recheck             24   3665      0   2573      0    876      0    216      0     39      0      4
+   Short                0   1287     43    437     19    381     42    309      9     65      4      0
+   eolKeepOut           0   5544      0    547      0    661      0    132      0     15      0      0
+
+The layer adjustments took off only 14% of the markers. Cell area per 5 um bin
+on the global-route database shows why: the region west of the macros
+averages 68% and has 71 bins at 80% or more, while the east averages 53%. The
+west holds most of the logic and all 1,220 west pins, so the 52% outline
+leaves it crowded once scan, the tree and about 6,600 hold buffers are in.

@@ -8,35 +8,38 @@ in the order that each address window asks for. It is one flat block in ASAP7
 at 850 MHz, with ten 128x64 register-file macros, full scan, clock gating and
 spare cells. Revision A0 is built here; B1 is a later metal-only respin.
 
-![Placed layout, run C1](runs/c1_place.png)
+![Placed layout, run L2](runs/l2_placement.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models and the
-flow through detailed placement are in place and pass in CI (`make ci`). Layout
-run L1 has its clock tree and a clean global route; detailed routing, the GDS
-and the full `signoff run` are the open work. Figures below come from the run records in `runs/` as of commit `df1ab2e`.
-C1 ran `make ci` on commit `b38b7b3`, whose RTL is the RTL of `df1ab2e`. L1
-holds a netlist synthesized earlier from the same architecture at the same
-size, so that RTL fixes do not move the layout under it.
+The design is **not signed off**. The RTL is frozen at commit `4a1d877`
+(`runs/rtl_freeze.rst`): `SCOREBOARD_ENTRIES` = 24, 49,508 synthesized cells,
+10,939.6 um2 in Yosys, and a core of 117.5 x 180.1 um (die 119.7 x 182.3 um) at
+52% starting utilization. CI (`make ci`) runs the testbench with coverage and
+mutants and the flow through placement. Run L2, `make signoff` in a clean
+checkout, has its clock tree and a clean global route, and its detailed route
+was still running when this page was written, so there is no GDS and no full
+`signoff run` yet. Figures below come from the run records in `runs/` as of
+commit `a9f6072`, whose RTL and flow up to global routing are those of L2.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup WNS +0.004 ns after placement (ideal clocks); +0.0006 ns after global route and repair at SS and FF | C1, L1 |
-| Hold | 10 ps uncertainty, FF | +0.002 ns after global route and repair | L1 |
-| AXI4-Lite clock | 2.352 ns, divided from `clk` | timed in the same runs; tree means 457 ps against `clk`'s 442 ps at SS | L1 |
-| Scan shift | 10 ns | 16 chains shift correctly in simulation; shift timing not yet judged by sign-off | G1 |
-| Port registers | within 5% or 30 ps of the mean clock arrival | within 44 ps at SS and 28 ps at FF, against our own 58.8 ps bound; not yet judged by sign-off | L1 |
+| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup WNS +0.041 ns after placement (ideal clocks); after global route and repair at SS and FF, -0.35 ps in the flow's timing, which adds the 150 ps respin reserve | L2 |
+| Hold | 10 ps uncertainty, FF | +0.002 ns after global route and repair | L2 |
+| AXI4-Lite clock | 2.352 ns, divided from `clk` | tree means 432.0 ps against `clk`'s 429.7 ps at SS | L2 |
+| Scan shift | 10 ns | 16 chains shift correctly in simulation on the global-route netlist; shift timing not yet judged by sign-off | L2 |
+| Port registers | within 5% or 30 ps of the mean clock arrival | within 26.0 ps at SS and 17.2 ps at FF, against our own 58.8 ps bound; not yet judged by sign-off | L2 |
 | Throughput | at least 54.0 GB/s | 54.42 GB/s | bench `+test=workload` |
 | Forward latency | at most 7 cycles | 6 cycles | bench `+test=forward` |
-| SLVT share | at most 35% of cells | 8.4% | C1 |
-| Starting utilization | 52% | 51.9% (core 117.3 x 180.1 um) | C1 |
-| Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 17.7 um | C1 |
-| Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, blockages in place | C1, `make check-floorplan` |
-| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; the first detailed-route iteration left 24,580 markers, mostly M2 and M3, and was stopped | L1 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `make ci` |
+| SLVT share | at most 35% of cells | 8.8% | L2 |
+| Starting utilization | 52% | 52.0% (core 117.5 x 180.1 um) | L2 |
+| Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 18.1 um | L2 |
+| Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, blockages in place | `make check-floorplan` in CI |
+| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; the first detailed-route iteration left 21,195 markers | L2 |
 | Static IR drop | at most 3% | not run yet | |
-| Instances | about 50,000 | 57,115 placed at 24 entries, the smallest allowed size | C1 |
-| B1 slack reserve | 150 ps through the respin nets | 59 ps (`forward_s`) and 35 ps (`hold_s`), missed | C1, R1 |
+| Instances | about 50,000 | 57,313 placed at 24 entries, the smallest allowed size | L2 |
+| B1 slack reserve | 150 ps through the respin nets | 175.0 ps (`hold_s`) and 162.5 ps (`forward_s`) after placement, 170.5 and 167.6 ps after global route; not yet routed | L2 |
 
 ## Closed and open
 
@@ -44,27 +47,29 @@ Closed:
 
 - Specification in `doc/`, with the design review table and the protocol
   models' findings.
-- RTL of every unit at full size, with `SCOREBOARD_ENTRIES` = 24 chosen by
-  trial synthesis (`runs/synthesis.rst`).
+- RTL of every unit at full size, frozen, with `SCOREBOARD_ENTRIES` = 24 chosen
+  by trial synthesis (`runs/synthesis.rst`, `runs/rtl_freeze.rst`).
 - The self-checking testbench of eleven runs. In `signoff`, design passes 14 of
-  14 items and bench 15 of 15. Mutants catch 30 of 30 drawn and 19 of 20 in
-  control logic.
+  14 items, bench 15 of 15 and coverage 3 of 3. Mutants catch 30 of 30 drawn
+  and 19 of 20 in control logic.
 - Two Murphi models (`make model`): every fixed configuration passes and every
   kept counterexample fails as expected.
-- Constraints by mode and the flow through detailed placement, with the
-  floorplan, CI and respin-net checks and `signoff run --early` passing.
-- Scan stitching, clock tree and global route of L1, and the scan shift
-  simulation through all 16 chains.
+- Constraints by mode and our own flow from synthesis to GDS, with a timing
+  ECO stage on the routed database. Synthesis through global routing has run
+  in L2.
+- Scan chains that leave through a `scan_mode` gate. The four-state reset
+  simulation and the scan shift simulation pass on the L2 global-route
+  netlist.
+- The 150 ps respin reserve, built by the flow and held to by
+  `scripts/check_reserve.tcl`, through global routing.
 
 Open (`signoff/pending` lists the misses of our own checks):
 
-- Detailed routing (M2 and M3 too crowded in L1), GDS, the full `signoff run`
-  in both modes, IR drop, and `make signoff` end to end.
-- RTL freeze, and coverage in CI (one coverage run reached 99.8% of lines and
-  98.75% of branches).
-- The respin slack reserve of 150 ps (`respin_slack_reserve`).
-- `scan_out` unknown after reset on the stitched netlist
-  (`scan_out_after_reset`).
+- Detailed routing. L2's first iteration left 21,195 markers, mostly on M2
+  and M3, and the region west of the macros is placed at 68% on average
+  (`runs/l2_signoff.rst`). GDS, the full `signoff run` in both modes, IR
+  drop, and the stage times of `make signoff` to the end follow from it.
+- The reserve on the routed database (`respin_slack_reserve`).
 - One surviving mutant and the bench weaknesses in `doc/verification.rst`.
 - The B1 respin.
 
@@ -76,11 +81,13 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and mutants in `signoff`, then synthesis through placement with the floorplan checks and `signoff run --early` |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants in `signoff`, then synthesis through placement with the floorplan, respin-net and reserve checks and `signoff run --early` |
 | `make bench` | lock, design and testbench only |
 | `make place` | synthesis, floorplan, scan, power grid, placement, spares |
 | `make model` | both protocol models and their counterexample variants |
 | `make check-scan`, `make check-xcheck` | our own scan shift simulation and four-state reset simulation, each with a `-negative` target that must fail |
-| `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make check-reserve` | our own check of the 150 ps respin reserve, with a `-negative` target that must fail |
+| `make route`, `make eco`, `make gds` | detailed route, the timing ECO on the routed database, and the final database with its GDS |
+| `make signoff` | the whole flow to GDS, our own checks on the final database, and the full sign-off run |
 
 `build/` holds every result and is never committed.
