@@ -161,3 +161,13 @@ on the global-route database shows why: the region west of the macros
 averages 68% and has 71 bins at 80% or more, while the east averages 53%. The
 west holds most of the logic and all 1,220 west pins, so the 52% outline
 leaves it crowded once scan, the tree and about 6,600 hold buffers are in.
+
+Much of that crowding is hold repair on the shift links. The global-route
+database holds 6,590 hold buffers (672.6 um2, about 7% of the cell area), of
+which 5,508 drive a scan-in pin and 5,489 lie west of the macros. The chains
+are stitched by location before the clock tree exists, so neighbouring flops
+often hang on different leaf buffers and their skew at FF exceeds the
+clock-to-output time of the link. Stitching each stripe in the order of the
+tree's leaves after clock-tree synthesis would take most of those buffers, and
+their nets, out of the west region. That is the next change to try, judged by
+the hold-buffer count and the bin density before another detailed route.
