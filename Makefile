@@ -112,7 +112,12 @@ $(BUILD)/stamps/cts.sha: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl FORCE
 $(BUILD)/4_1_cts_tree.odb: $(BUILD)/stamps/cts.sha
 	$(call run_stage,flow/cts.tcl)
 
-$(BUILD)/stamps/cts_repair.sha: $(BUILD)/4_1_cts_tree.odb $(SETUP) flow/cts_repair.tcl FORCE
+$(BUILD)/stamps/scan_restitch.sha: $(BUILD)/4_1_cts_tree.odb $(BUILD)/scan_chains.txt flow/setup.tcl flow/scan_restitch.tcl FORCE
+	$(stamp)
+$(BUILD)/4_1_cts_chains.odb: $(BUILD)/stamps/scan_restitch.sha
+	$(call run_stage,flow/scan_restitch.tcl)
+
+$(BUILD)/stamps/cts_repair.sha: $(BUILD)/4_1_cts_chains.odb $(SETUP) flow/cts_repair.tcl FORCE
 	$(stamp)
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts_repair.sha
 	$(call run_stage,flow/cts_repair.tcl)
@@ -335,8 +340,9 @@ $(GATE)/scan_netlist.v: $(SCAN_DB) scripts/scan_shift_sim.tcl
 check-scan: $(GATE)/scan_netlist.v $(BUILD)/scan_chains.txt
 	python3 scripts/scan_shift_sim.py $< --chains $(BUILD)/scan_chains.txt --out $(GATE)/scan --threads $(THREADS)
 
-check-scan-final: $(FINAL)/6_final.odb $(BUILD)/scan_chains.txt
-	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v --chains $(BUILD)/scan_chains.txt --out $(GATE)/scan_final --threads $(THREADS)
+# From the clock tree on, the chains follow the order that scan_restitch.tcl wrote.
+check-scan-final: $(FINAL)/6_final.odb $(BUILD)/4_1_cts_chains.odb
+	python3 scripts/scan_shift_sim.py $(FINAL)/6_final.v --chains $(BUILD)/scan_chains_cts.txt --out $(GATE)/scan_final --threads $(THREADS)
 
 # The check must reject a copy with the SI nets of two flops on different chains exchanged, in the trace
 # and in the simulation.

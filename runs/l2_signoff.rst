@@ -169,5 +169,38 @@ are stitched by location before the clock tree exists, so neighbouring flops
 often hang on different leaf buffers and their skew at FF exceeds the
 clock-to-output time of the link. Stitching each stripe in the order of the
 tree's leaves after clock-tree synthesis would take most of those buffers, and
-their nets, out of the west region. That is the next change to try, judged by
-the hold-buffer count and the bin density before another detailed route.
+their nets, out of the west region.
+
+That stage is now in the flow (``flow/scan_restitch.tcl``, between the tree
+and its repair), after one trial on L2's tree database. The clock-tree repair
+then ran as committed, on 4 threads beside the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L2
+     - Trial with reordered chains
+   * - links between different leaf nets
+     - 11,903 of 16,043
+     - 2,833
+   * - endpoints with hold misses before repair
+     - 6,623
+     - 1,977
+   * - hold buffers
+     - 6,153
+     - 1,447
+   * - buffers from electrical repair
+     - 3
+     - 246
+   * - setup buffers
+     - 43
+     - 60
+   * - setup and hold after repair
+     - 0 and +2.00 ps
+     - 0 and +2.01 ps
+
+The scan shift simulation passes on the trial's repaired netlist with the new
+order (16 chains, 18,997 bits). The longer links cost 243 more buffers from
+electrical repair, which leaves about 4,450 fewer cells in all. The trial has
+not been routed; L2 itself runs without the stage.
