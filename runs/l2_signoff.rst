@@ -50,7 +50,8 @@ respin reserve.
      - 0 overflow, setup -0.35 ps against the reserve, hold +2 ps
    * - detailed route
      - running
-     - 21,195 markers after the first iteration (60 min)
+     - 21,195 markers after the first iteration (60 min), 3,378 after the
+       second (85 min)
 
 Placement
 ---------
@@ -156,7 +157,12 @@ The first iteration left 21,195 markers, against 24,580 in L1::
    Short                0   1287     43    437     19    381     42    309      9     65      4      0
    eolKeepOut           0   5544      0    547      0    661      0    132      0     15      0      0
 
-The layer adjustments took off only 14% of the markers. Cell area per 5 um bin
+The second iteration, 85 minutes long, brought them down to 3,378::
+
+   [INFO DRT-0199]   Number of violations = 3378.
+   [INFO DRT-0267] cpu time = 10:58:11, elapsed time = 01:24:45, memory = 20871.05 (MB), peak = 23510.06 (MB)
+
+The layer adjustments took off only 14% of the first iteration's markers. Cell area per 5 um bin
 on the global-route database shows why: the region west of the macros
 averages 68% and has 71 bins at 80% or more, while the east averages 53%. The
 west holds most of the logic and all 1,220 west pins, so the 52% outline

@@ -13,4 +13,5 @@ L2 synthesis of the frozen RTL,L2S,synthesis,,,,,,8188,49508,52.0
 L2 placement with scan chains and respin reserve,L2P,detailed placement,0.041,0.000,0.016,,,9840,57313,59.8
 L2 clock tree and repair at SS and FF,L2C,clock tree,0.000,0.000,0.002,,,,,
 L2 global route and repair (flow timing with the 150 ps reserve),L2G,global route,-0.0004,-0.0004,0.002,0,,,,
-L2 detailed route first iteration,L2R,detailed route,,,,0,21195,,,
+L2 detailed route first iteration,L2R0,detailed route,,,,0,21195,,,
+L2 detailed route second iteration,L2R1,detailed route,,,,0,3378,,,

@@ -60,14 +60,17 @@ Closed:
 - Scan chains that leave through a `scan_mode` gate. The four-state reset
   simulation and the scan shift simulation pass on the L2 global-route
   netlist.
+- Scan chains reordered by clock leaf after the tree, so that shift needs far
+  fewer hold buffers (1,447 instead of 6,153 in a trial on L2's tree). L2
+  itself ran before this stage existed.
 - The 150 ps respin reserve, built by the flow and held to by
   `scripts/check_reserve.tcl`, through global routing.
 
 Open (`signoff/pending` lists the misses of our own checks):
 
-- Detailed routing. L2's first iteration left 21,195 markers, mostly on M2
-  and M3, and the region west of the macros is placed at 68% on average
-  (`runs/l2_signoff.rst`). GDS, the full `signoff run` in both modes, IR
+- Detailed routing. L2's first iteration left 21,195 markers and its second
+  3,378, mostly on M2 and M3, and the region west of the macros is placed at
+  68% on average (`runs/l2_signoff.rst`). GDS, the full `signoff run` in both modes, IR
   drop, and the stage times of `make signoff` to the end follow from it.
 - The reserve on the routed database (`respin_slack_reserve`).
 - One surviving mutant and the bench weaknesses in `doc/verification.rst`.
