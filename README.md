@@ -20,7 +20,8 @@ mutants and the flow through placement. Run L2, `make signoff` in a clean
 checkout, has its clock tree and a clean global route, and its detailed route
 was still running when this page was written, so there is no GDS and no full
 `signoff run` yet. Figures below come from the run records in `runs/` as of
-commit `a9f6072`, whose RTL and flow up to global routing are those of L2.
+commit `cf91136`. L2 ran the RTL and flow of commit `9bb451c` up to global
+routing; the chain reorder that came after it has had one trial only.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
