@@ -51,7 +51,7 @@ respin reserve.
    * - detailed route
      - running
      - 21,195 markers after the first iteration (60 min), 3,378 after the
-       second (85 min)
+       second (85 min), 2,297 after the third (65 min)
 
 Placement
 ---------
@@ -157,10 +157,13 @@ The first iteration left 21,195 markers, against 24,580 in L1::
    Short                0   1287     43    437     19    381     42    309      9     65      4      0
    eolKeepOut           0   5544      0    547      0    661      0    132      0     15      0      0
 
-The second iteration, 85 minutes long, brought them down to 3,378::
+The second iteration, 85 minutes long, brought them down to 3,378, and the
+third, 65 minutes long, to 2,297::
 
    [INFO DRT-0199]   Number of violations = 3378.
    [INFO DRT-0267] cpu time = 10:58:11, elapsed time = 01:24:45, memory = 20871.05 (MB), peak = 23510.06 (MB)
+   [INFO DRT-0199]   Number of violations = 2297.
+   [INFO DRT-0267] cpu time = 08:21:42, elapsed time = 01:04:47, memory = 20515.01 (MB), peak = 23510.06 (MB)
 
 The layer adjustments took off only 14% of the first iteration's markers. Cell area per 5 um bin
 on the global-route database shows why: the region west of the macros
@@ -207,6 +210,9 @@ then ran as committed, on 4 threads beside the detailed route:
      - 0 and +2.01 ps
 
 The scan shift simulation passes on the trial's repaired netlist with the new
-order (16 chains, 18,997 bits). The longer links cost 243 more buffers from
+order (16 chains, 18,997 bits). ``make`` then ran the committed stage and the
+clock-tree repair on L2's placement in ``build/`` on 4 threads (run L3, 1,780
+s for the repair) and got the same 1,977 hold endpoints and 1,447 hold
+buffers, with 58 setup buffers. The longer links cost 243 more buffers from
 electrical repair, which leaves about 4,450 fewer cells in all. The trial has
 not been routed; L2 itself runs without the stage.

@@ -69,8 +69,8 @@ Closed:
 
 Open (`signoff/pending` lists the misses of our own checks):
 
-- Detailed routing. L2's first iteration left 21,195 markers and its second
-  3,378, mostly on M2 and M3, and the region west of the macros is placed at
+- Detailed routing. L2's first three iterations left 21,195, 3,378 and
+  2,297 markers, mostly on M2 and M3, and the region west of the macros is placed at
   68% on average (`runs/l2_signoff.rst`). GDS, the full `signoff run` in both modes, IR
   drop, and the stage times of `make signoff` to the end follow from it.
 - The reserve on the routed database (`respin_slack_reserve`).
