@@ -49,9 +49,14 @@ respin reserve.
      - 1,356 s
      - 0 overflow, setup -0.35 ps against the reserve, hold +2 ps
    * - detailed route
+     - 15,858 s
+     - 0 markers after seven iterations
+   * - extraction for the ECO
+     - 66 s
+     -
+   * - timing ECO
      - running
-     - 21,195 markers after the first iteration (60 min), 3,378 after the
-       second (85 min), 2,297 after the third (65 min)
+     - 47 setup and 227 hold endpoints repaired, 612 nets rerouted
 
 Placement
 ---------
@@ -158,12 +163,61 @@ The first iteration left 21,195 markers, against 24,580 in L1::
    eolKeepOut           0   5544      0    547      0    661      0    132      0     15      0      0
 
 The second iteration, 85 minutes long, brought them down to 3,378, and the
-third, 65 minutes long, to 2,297::
+third, 65 minutes long, to 2,297. After that the router worked only near its
+markers, and the route ended clean after 4 h 12 min (peak 23.5 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Markers after it
+     - 21,195
+     - 3,378
+     - 2,297
+     - 56
+     - 4
+     - 4
+     - 0
+   * - Time
+     - 60 min
+     - 85 min
+     - 65 min
+     - 36 min
+     - 3 min
+     - 10 s
+     - 3 min
+
+From the log::
 
    [INFO DRT-0199]   Number of violations = 3378.
    [INFO DRT-0267] cpu time = 10:58:11, elapsed time = 01:24:45, memory = 20871.05 (MB), peak = 23510.06 (MB)
    [INFO DRT-0199]   Number of violations = 2297.
    [INFO DRT-0267] cpu time = 08:21:42, elapsed time = 01:04:47, memory = 20515.01 (MB), peak = 23510.06 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 32:11:33, elapsed time = 04:12:24, memory = 20261.97 (MB), peak = 23510.06 (MB)
+   Total wire length = 530339 um.
+   Total number of vias = 722349.
+
+Timing ECO
+----------
+
+The ECO stage extracted the routed database and read it at SS and FF with the
+SDC and the flow's respin reserve. It found setup at -21.0 ps (47 endpoints)
+and hold at -3.8 ps (227 endpoints)::
+
+   Routed: setup WNS -21.0 ps, TNS -358.7 ps, hold WNS -3.8 ps
+   [INFO RSZ-0032] Inserted 227 hold buffers.
+   ECO: 612 wires removed for rerouting
+
+It resized 8 cells for setup, added 227 hold buffers, and rerouted the 612
+nets of the cells that changed or moved.
 
 The layer adjustments took off only 14% of the first iteration's markers. Cell area per 5 um bin
 on the global-route database shows why: the region west of the macros
@@ -213,6 +267,20 @@ The scan shift simulation passes on the trial's repaired netlist with the new
 order (16 chains, 18,997 bits). ``make`` then ran the committed stage and the
 clock-tree repair on L2's placement in ``build/`` on 4 threads (run L3, 1,780
 s for the repair) and got the same 1,977 hold endpoints and 1,447 hold
-buffers, with 58 setup buffers. The longer links cost 243 more buffers from
+buffers, with 58 setup buffers. Its global route (2,173 s) came out with no
+overflow but with 16% more routing demand than L2, because the leaf groups are
+visited in placement order and a chain now jumps between groups across its
+stripe::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              272203        147857           54.32%             0 /  0 /  0
+   M3              488867        320402           65.54%             0 /  0 /  0
+   M5              578136        234966           40.64%             0 /  0 /  0
+   Total          2735943       1075662           39.32%             0 /  0 /  0
+
+After its repair, setup stood at -1.41 ps in the flow's timing with the
+reserve and hold at +1.79 ps. Whether the fewer cells or the longer links
+weigh more in detailed routing has not been tried; ordering the groups by
+distance as well is the obvious refinement. The longer links cost 243 more buffers from
 electrical repair, which leaves about 4,450 fewer cells in all. The trial has
 not been routed; L2 itself runs without the stage.

@@ -16,4 +16,6 @@ L2 global route and repair (flow timing with the 150 ps reserve),L2G,global rout
 L2 detailed route first iteration,L2R0,detailed route,,,,0,21195,,,
 L2 detailed route second iteration,L2R1,detailed route,,,,0,3378,,,
 L2 detailed route third iteration,L2R2,detailed route,,,,0,2297,,,
+L2 detailed route complete (seven iterations),L2R,detailed route,,,,0,0,,,
 L3 chains reordered by clock leaf then clock-tree repair (4 threads),L3C,clock tree,0.000,0.000,0.002,,,,,
+L3 global route and repair (flow timing with the 150 ps reserve; 4 threads),L3G,global route,-0.0014,-0.0014,0.0018,0,,,,

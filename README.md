@@ -17,9 +17,9 @@ The design is **not signed off**. The RTL is frozen at commit `4a1d877`
 10,939.6 um2 in Yosys, and a core of 117.5 x 180.1 um (die 119.7 x 182.3 um) at
 52% starting utilization. CI (`make ci`) runs the testbench with coverage and
 mutants and the flow through placement. Run L2, `make signoff` in a clean
-checkout, has its clock tree and a clean global route, and its detailed route
-was still running when this page was written, so there is no GDS and no full
-`signoff run` yet. Figures below come from the run records in `runs/` as of
+checkout, finished its detailed route with no marker after seven iterations
+(4 h 24 min); its timing ECO was running when this page was written, so there
+is no GDS and no full `signoff run` yet. Figures below come from the run records in `runs/` as of
 commit `cf91136`. L2 ran the RTL and flow of commit `9bb451c` up to global
 routing; the chain reorder that came after it has had one trial only.
 
@@ -37,7 +37,7 @@ routing; the chain reorder that came after it has had one trial only.
 | Starting utilization | 52% | 52.0% (core 117.5 x 180.1 um) | L2 |
 | Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 18.1 um | L2 |
 | Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, blockages in place | `make check-floorplan` in CI |
-| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; the first detailed-route iteration left 21,195 markers | L2 |
+| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; detailed route clean (0 markers) after seven iterations, 530 mm of wire | L2 |
 | Static IR drop | at most 3% | not run yet | |
 | Instances | about 50,000 | 57,313 placed at 24 entries, the smallest allowed size | L2 |
 | B1 slack reserve | 150 ps through the respin nets | 175.0 ps (`hold_s`) and 162.5 ps (`forward_s`) after placement, 170.5 and 167.6 ps after global route; not yet routed | L2 |
@@ -69,10 +69,11 @@ Closed:
 
 Open (`signoff/pending` lists the misses of our own checks):
 
-- Detailed routing. L2's first three iterations left 21,195, 3,378 and
-  2,297 markers, mostly on M2 and M3, and the region west of the macros is placed at
-  68% on average (`runs/l2_signoff.rst`). GDS, the full `signoff run` in both modes, IR
-  drop, and the stage times of `make signoff` to the end follow from it.
+- The timing ECO, GDS, the full `signoff run` in both modes, IR drop, and the
+  stage times of `make signoff` to the end, all after L2's detailed route.
+  That route took 4 h 12 min, because the region west of the macros is
+  placed at 68% on average and took 21,195 markers in the first iteration
+  (`runs/l2_signoff.rst`).
 - The reserve on the routed database (`respin_slack_reserve`).
 - One surviving mutant and the bench weaknesses in `doc/verification.rst`.
 - The B1 respin.
