@@ -5,7 +5,8 @@ source flow/setup.tcl
 read_db $build/5_3_eco.odb
 
 # Fill every row gap. Decap cells stay out, because a cell added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# A gap beside an SLVT cell needs an SLVT filler (DPL-0050 otherwise), so both flavours are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
