@@ -82,6 +82,12 @@ output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of both responses is always 0"
+
 # The fakeregfile's Liberty gives it about a microwatt, far below a real 128x64 register file at this clock.
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
