@@ -55,8 +55,15 @@ respin reserve.
      - 66 s
      -
    * - timing ECO
-     - running
-     - 47 setup and 227 hold endpoints repaired, 612 nets rerouted
+     - stopped
+     - 47 setup and 227 hold endpoints repaired; rerouting stopped after
+       36 min in its first iteration
+   * - final database (ECO left out) and GDS
+     - 27 s and 22 s
+     - 212,877 fillers
+   * - full ``signoff run`` (``-j 10``)
+     - about 25 min
+     - see below
 
 Placement
 ---------
@@ -216,8 +223,117 @@ and hold at -3.8 ps (227 endpoints)::
    [INFO RSZ-0032] Inserted 227 hold buffers.
    ECO: 612 wires removed for rerouting
 
-It resized 8 cells for setup, added 227 hold buffers, and rerouted the 612
-nets of the cells that changed or moved.
+It resized 8 cells for setup, added 227 hold buffers, and removed the wires of
+the 612 nets of the cells that changed or moved. The detailed route that
+followed worked over the whole die, like a first iteration, and had reached
+30% with 1,233 markers after 17 minutes. It was stopped, because it would not
+have finished in time for a sign-off run. The final database was then made
+from the routed database as it stood, without the ECO, so the sign-off below
+judges the route before any ECO. The ECO stage needs to reroute only around
+the changed nets (the router's region options, or far fewer moved cells)
+before it is of use at this size.
+
+The final stage first stopped on ``DPL-0050`` (no SLVT filler offered), and now
+offers the SLVT fillers as well.
+
+Full sign-off
+-------------
+
+``signoff run signoff/waxwing.toml -j 10 --out build/signoff/l2`` ran on that
+final database and its GDS in both modes at SS, TT and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants
+     - pass
+   * - gatesim
+     - pass, 22 of 22 (synthesized and final netlists)
+   * - size, equiv, rtl, crossings
+     - pass
+   * - structure
+     - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant, which
+       they are by design; now listed under ``[[allow]]``, and a rerun
+       passes (7 of 7)
+   * - placement, macros, routing, lvs, drc, parasitics, corners
+     - pass (routing: no marker, open or short; drc: the flow's deck finds
+       nothing)
+   * - grid
+     - fail: 32 supply pins of the dont_touch macro clock taps and delays on
+       no net, because ``global_connect`` skips dont_touch cells
+   * - power
+     - pass (figures below)
+   * - ir
+     - error: the same 16 cells' current cannot be counted
+   * - electrical
+     - fail: 9 pins over the 0.32 ns slew limit at SS, worst 0.3314 ns
+   * - slack
+     - fail, see below
+
+The slack misses are the ones that the ECO had started to repair::
+
+   fail setup/func/SS: -0.02097 ns (at least 0), u_ingress.s_header_q[61]$_DFF_P_/QN to u_order_control.gen_source[49].counter[3]$_SDFFE_PP0P_/D; 47 of 32785 endpoints miss, by 0.3587 ns in all
+   fail hold/func/TT: -0.001035 ns (at least 0), spare_0_4_flop_3/QN to u_ingress.gen_hold[0].header[74]$_DFF_P_/SI; 4 of 32781 endpoints miss, by 0.003387 ns in all
+   fail hold/func/FF: -0.003778 ns (at least 0), u_ingress.d_header[10]$_DFF_P_/QN to u_ingress.gen_skid[0].data[473]$_DFF_P_/SI; 40 of 32781 endpoints miss, by 0.0604 ns in all
+   fail hold/shift/TT: -0.006416 ns (at least 0), s_axi_wdata[6] to u_axi_regs.w_data[6]$_DFFE_PP_/D; 13 of 32780 endpoints miss, by 0.02672 ns in all
+   fail hold/shift/FF: -0.007499 ns (at least 0), s_axi_wdata[6] to u_axi_regs.w_data[6]$_DFFE_PP_/D; 49 of 32780 endpoints miss, by 0.1016 ns in all
+
+Setup and hold at SS and FF in func agree with what the ECO stage read from
+its own extraction (-21.0 ps and -3.8 ps). The grid fix is now in
+``flow/final.tcl``: it lifts the dont_touch flag around ``global_connect``, and
+on L2's routed database no supply pin is then left open.
+
+Own checks on the final database
+--------------------------------
+
+The make targets ran one after another beside the sign-off run, on 3
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``check-reserve-final``
+     - pass: 350.7 ps through ``hold_s`` and ``forward_s`` (extracted, SS)
+   * - ``check-xcheck-final``
+     - pass: every control output known after reset
+   * - ``check-scan-final``
+     - pass: 16 chains shift on the final netlist
+   * - ``check-clock``
+     - fail, see below
+   * - ``check-ci-final``
+     - fail: the 32 open supply pins, and in shift 14,772 endpoints that
+       ``check_setup`` calls unclocked
+   * - ``check-layout``
+     - fail: ``scripts/check_floorplan.tcl`` stops at the keep-out wiring
+       test, because a routed ``dbWire`` has no ``getShapes`` method in Tcl
+   * - ``check-layout-negative``
+     - fail, for the same reason
+   * - ``check-clock-negative``, ``check-xcheck-negative``,
+       ``check-scan-negative``, ``check-reserve-negative``
+     - pass (each check rejects its bad input)
+
+The unclocked endpoints in shift are the known OpenSTA behaviour with the
+clock gates' test enable held at 1 (no edge passes the gate), which
+``check_ci.sh`` meets only once the tree is propagated. Sign-off times those
+registers, and its ``constrained`` check is the one to read for them.
+
+With extracted parasitics the clock tree is much faster than the placement
+estimate that balanced it. At SS the ``clk`` registers average 266.7 ps
+(429.7 ps estimated at the tree stage), while ``axi_clk``, whose root was
+padded with 13 buffers to match the estimate, stays at 398.1 ps, 131 ps late.
+At FF the gap is 75 ps, and the macro clock pins lead the registers by only
+34.9 to 75.7 ps. The port registers of each clock stay within 25 ps of their
+own mean. The balance and the macro taps must be judged on routed or at
+least global-route parasitics in the next run.
+
+Routed layout
+-------------
+
+.. image:: l2_final.png
 
 The layer adjustments took off only 14% of the first iteration's markers. Cell area per 5 um bin
 on the global-route database shows why: the region west of the macros

@@ -8,8 +8,6 @@ in the order that each address window asks for. It is one flat block in ASAP7
 at 850 MHz, with ten 128x64 register-file macros, full scan, clock gating and
 spare cells. Revision A0 is built here; B1 is a later metal-only respin.
 
-![Placed layout, run L2](runs/l2_placement.png)
-
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `4a1d877`
@@ -17,19 +15,23 @@ The design is **not signed off**. The RTL is frozen at commit `4a1d877`
 10,939.6 um2 in Yosys, and a core of 117.5 x 180.1 um (die 119.7 x 182.3 um) at
 52% starting utilization. CI (`make ci`) runs the testbench with coverage and
 mutants and the flow through placement. Run L2, `make signoff` in a clean
-checkout, finished its detailed route with no marker after seven iterations
-(4 h 24 min); its timing ECO was running when this page was written, so there
-is no GDS and no full `signoff run` yet. Figures below come from the run records in `runs/` as of
-commit `cf91136`. L2 ran the RTL and flow of commit `9bb451c` up to global
-routing; the chain reorder that came after it has had one trial only.
+checkout, routed the design clean and streamed a GDS, and the full `signoff
+run` in func and shift judged it. Routing, DRC, LVS, equivalence, gate-level
+simulation and power pass; slack (setup -21 ps, hold -7.5 ps at worst),
+slew on 9 pins, and the IR figure are open, because the timing ECO did not
+finish (`runs/l2_signoff.rst`, `signoff/pending`). Figures below come from run
+L2, which ran the RTL and flow of commit `9bb451c` to the routed database and
+the final stage of commit `8e0e986`.
+
+![Routed layout, run L2](runs/l2_final.png)
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup WNS +0.041 ns after placement (ideal clocks); after global route and repair at SS and FF, -0.35 ps in the flow's timing, which adds the 150 ps respin reserve | L2 |
-| Hold | 10 ps uncertainty, FF | +0.002 ns after global route and repair | L2 |
-| AXI4-Lite clock | 2.352 ns, divided from `clk` | tree means 432.0 ps against `clk`'s 429.7 ps at SS | L2 |
-| Scan shift | 10 ns | 16 chains shift correctly in simulation on the global-route netlist; shift timing not yet judged by sign-off | L2 |
-| Port registers | within 5% or 30 ps of the mean clock arrival | within 26.0 ps at SS and 17.2 ps at FF, against our own 58.8 ps bound; not yet judged by sign-off | L2 |
+| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | sign-off setup WNS -0.021 ns in func at SS, 47 endpoints, on the routed database before the ECO | L2 |
+| Hold | 10 ps uncertainty, FF | sign-off hold WNS -0.0038 ns in func and -0.0075 ns in shift at FF | L2 |
+| AXI4-Lite clock | 2.352 ns, divided from `clk` | extracted, `axi_clk` registers at 398.1 ps against `clk`'s 266.7 ps at SS (balanced on the placement estimate) | L2 |
+| Scan shift | 10 ns | 16 chains shift correctly in simulation on the final netlist; sign-off shift hold -7.5 ps at FF | L2 |
+| Port registers | within 5% or 30 ps of the mean clock arrival | within 24.7 ps at SS and 15.0 ps at FF of their clock's mean on the routed database (our own script) | L2 |
 | Throughput | at least 54.0 GB/s | 54.42 GB/s | bench `+test=workload` |
 | Forward latency | at most 7 cycles | 6 cycles | bench `+test=forward` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `make ci` |
@@ -37,10 +39,10 @@ routing; the chain reorder that came after it has had one trial only.
 | Starting utilization | 52% | 52.0% (core 117.5 x 180.1 um) | L2 |
 | Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 18.1 um | L2 |
 | Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, blockages in place | `make check-floorplan` in CI |
-| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; detailed route clean (0 markers) after seven iterations, 530 mm of wire | L2 |
-| Static IR drop | at most 3% | not run yet | |
+| Signal layers | M1 to M7 | routed on M2 to M7, no router marker, open or short in sign-off; DRC clean | L2 |
+| Static IR drop | at most 3% | no figure yet: the L2 database had 16 cells without supply nets, now fixed in the flow | L2 |
 | Instances | about 50,000 | 57,313 placed at 24 entries, the smallest allowed size | L2 |
-| B1 slack reserve | 150 ps through the respin nets | 175.0 ps (`hold_s`) and 162.5 ps (`forward_s`) after placement, 170.5 and 167.6 ps after global route; not yet routed | L2 |
+| B1 slack reserve | 150 ps through the respin nets | 350.7 ps through `hold_s` and `forward_s` on the routed database (extracted, SS) | L2 |
 
 ## Closed and open
 
@@ -65,16 +67,22 @@ Closed:
   fewer hold buffers (1,447 instead of 6,153 in a trial on L2's tree). L2
   itself ran before this stage existed.
 - The 150 ps respin reserve, built by the flow and held to by
-  `scripts/check_reserve.tcl`, through global routing.
+  `scripts/check_reserve.tcl`, on the routed database.
+- A routed database and GDS from `make signoff` (L2), with stage times in
+  `runs/l2_signoff.rst`.
 
-Open (`signoff/pending` lists the misses of our own checks):
+Open (`signoff/pending` lists every miss):
 
-- The timing ECO, GDS, the full `signoff run` in both modes, IR drop, and the
-  stage times of `make signoff` to the end, all after L2's detailed route.
-  That route took 4 h 12 min, because the region west of the macros is
-  placed at 68% on average and took 21,195 markers in the first iteration
-  (`runs/l2_signoff.rst`).
-- The reserve on the routed database (`respin_slack_reserve`).
+- Sign-off of L2: slack and slew, which the timing ECO must close. The ECO
+  stage repaired them but its incremental route reran over the whole die and
+  was stopped; it needs to reroute only the changed nets.
+- The IR figure, and the macro power taken from `power/instances.tsv`.
+- The clock balance between `clk` and `axi_clk` and the macro taps, which were
+  set on the placement estimate and drift by 75 to 131 ps once extracted.
+- Our keep-out check on a routed database, and the shift check of
+  `check_ci.sh` once the tree is propagated.
+- Detailed routing time: 4 h 12 min in L2. The chain reorder (L3) takes out
+  about 4,450 cells but adds 16% routing demand as it stands.
 - One surviving mutant and the bench weaknesses in `doc/verification.rst`.
 - The B1 respin.
 
