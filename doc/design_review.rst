@@ -20,9 +20,8 @@ The last column says what has been run. Every bench run in ``design.json``
 passes in the sign-off bench check (a run from a clean clone: design 14 of 14
 items, bench 15 of 15 items, mutants 2 of 2 items). Every model run ended with
 its expected result (``make model``, 14 minutes). Placement runs P1 and P2 (32
-entries), L1 and L2 (24 entries) have run. L2 has a clock-tree and a
-global-route record, and its detailed route has not finished, so no check on a
-routed database has run.
+entries), L1 and L2 (24 entries) have run. L2 was routed and signed off once
+in both modes, with slack, slew and IR still open (``runs/l2_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +90,9 @@ routed database has run.
      - ``scripts/check_clock.tcl`` on the clock-tree and routed databases
        (clock arrival at the macros and port registers), clock-tree and
        routed run records (hold at FF on the macro pins, hold buffer count)
-     - L2 clock tree: macro pins 70.3 to 78.3 ps ahead of the register mean at
-       FF, hold met at +2 ps after repair; routed not yet run
+     - L2 clock tree: macro pins 70.3 to 78.3 ps ahead at FF on the
+       placement estimate, but only 34.9 to 75.7 ps once routed and
+       extracted, so the taps need setting on routed parasitics
    * - A6
      - Back-to-back forwards with ``rsp_ready`` low overrun or stall the
        response path.
@@ -171,8 +171,8 @@ routed database has run.
        database, ``scripts/check_reserve.tcl`` (150 ps through ``hold_s`` and
        ``forward_s``), routed A0 timing record, the B1 run
      - all seven nets single-driver on the L2 netlist and placement (in CI);
-       reserve met at L2 placement (175.0 and 162.5 ps) and global route;
-       routed and B1 not yet run
+       reserve met on the routed L2 database (350.7 ps through both); B1 not
+       yet run
    * - B6
      - A synchronous-reset ready flop is still 1 at the edge that resets the
        logic behind it, and the AXI readies follow the core reset late, so a
@@ -183,7 +183,7 @@ routed database has run.
      - ``+test=reset_core``, ``+test=reset_axi`` (reset asserted with valid
        and ready high on each port), ``scripts/xcheck_sim.sh`` (four-state
        reset simulation)
-     - bench; four-state simulation passes on the L2 global-route netlist
+     - bench; four-state simulation passes on the L2 final netlist
        (``runs/l2_signoff.rst``), after it failed on ``scan_out`` in G1
    * - B7
      - The AXI channel registers hold a write for one ``axi_clk`` cycle, which
@@ -291,7 +291,9 @@ routed database has run.
      - ``+test=second_review`` (case 4, AXI reset while a window commit is on
        its way to the core), sign-off timing and clock-domain crossing
        checks, which now see every reset path as timed
-     - bench; sign-off timing not yet run
+     - bench; sign-off crossings pass on L2; its timing ran with the slack
+       misses listed in ``signoff/pending``, whose worst paths were read and
+       are not reset paths
    * - R5
      - A read is accepted, and ``rst_n`` alone is asserted before the core
        replies. The core forgets the read, ``s_axi_rvalid`` never rises, and
