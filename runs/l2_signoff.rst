@@ -280,6 +280,18 @@ The slack misses are the ones that the ECO had started to repair::
    fail hold/shift/TT: -0.006416 ns (at least 0), s_axi_wdata[6] to u_axi_regs.w_data[6]$_DFFE_PP_/D; 13 of 32780 endpoints miss, by 0.02672 ns in all
    fail hold/shift/FF: -0.007499 ns (at least 0), s_axi_wdata[6] to u_axi_regs.w_data[6]$_DFFE_PP_/D; 49 of 32780 endpoints miss, by 0.1016 ns in all
 
+After the grid fix the final stage was run again on the same routed
+database, and ``signoff run --only grid,ir,structure,power`` judged it: grid
+and structure pass, power is 85.95 mW (with 2.0 mW added to each macro by
+``[power] macro_mw``, an estimate since the macros have typical-only views), and
+IR drop fails::
+
+   fail drop/VDD: 3.3491 % (at most 3), 23.4 mV at u_write_buffer.u_data_slice_6.macro (84.144, 97.344)
+   fail drop/VSS: 4.2881 % (at most 3), 30 mV at u_write_buffer.u_data_slice_2.macro (75.784, 96.96)
+
+The worst drop is on the macros of the middle column, which reach the grid
+only through their M4 pins and the M5 straps above them.
+
 Setup and hold at SS and FF in func agree with what the ECO stage read from
 its own extraction (-21.0 ps and -3.8 ps). The grid fix is now in
 ``flow/final.tcl``: it lifts the dont_touch flag around ``global_connect``, and

@@ -17,9 +17,9 @@ The design is **not signed off**. The RTL is frozen at commit `4a1d877`
 mutants and the flow through placement. Run L2, `make signoff` in a clean
 checkout, routed the design clean and streamed a GDS, and the full `signoff
 run` in func and shift judged it. Routing, DRC, LVS, equivalence, gate-level
-simulation and power pass; slack (setup -21 ps, hold -7.5 ps at worst),
-slew on 9 pins, and the IR figure are open, because the timing ECO did not
-finish (`runs/l2_signoff.rst`, `signoff/pending`). Figures below come from run
+simulation and power pass; slack (setup -21 ps, hold -7.5 ps at worst)
+and slew on 9 pins are open, because the timing ECO did not finish, and so is
+IR drop (4.29% against 3%) (`runs/l2_signoff.rst`, `signoff/pending`). Figures below come from run
 L2, which ran the RTL and flow of commit `9bb451c` to the routed database and
 the final stage of commit `8e0e986`.
 
@@ -40,7 +40,7 @@ the final stage of commit `8e0e986`.
 | Spare cells | at least 2% of cell area, within 25 um | 2.49%, worst 18.1 um | L2 |
 | Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, blockages in place | `make check-floorplan` in CI |
 | Signal layers | M1 to M7 | routed on M2 to M7, no router marker, open or short in sign-off; DRC clean | L2 |
-| Static IR drop | at most 3% | no figure yet: the L2 database had 16 cells without supply nets, now fixed in the flow | L2 |
+| Static IR drop | at most 3% | 3.35% on VDD and 4.29% on VSS, worst at the middle column's macros, at 85.95 mW (an estimate: the macros have typical-only views) | L2 |
 | Instances | about 50,000 | 57,313 placed at 24 entries, the smallest allowed size | L2 |
 | B1 slack reserve | 150 ps through the respin nets | 350.7 ps through `hold_s` and `forward_s` on the routed database (extracted, SS) | L2 |
 
@@ -76,7 +76,8 @@ Open (`signoff/pending` lists every miss):
 - Sign-off of L2: slack and slew, which the timing ECO must close. The ECO
   stage repaired them but its incremental route reran over the whole die and
   was stopped; it needs to reroute only the changed nets.
-- The IR figure, and the macro power taken from `power/instances.tsv`.
+- IR drop (3.35% on VDD, 4.29% on VSS against 3%, worst at the macros), and
+  the macro power taken from `power/instances.tsv`.
 - The clock balance between `clk` and `axi_clk` and the macro taps, which were
   set on the placement estimate and drift by 75 to 131 ps once extracted.
 - Our keep-out check on a routed database, and the shift check of
