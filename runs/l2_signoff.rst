@@ -62,7 +62,7 @@ respin reserve.
      - 27 s and 22 s
      - 212,877 fillers
    * - full ``signoff run`` (``-j 10``)
-     - over 40 min, unfinished
+     - about 43 min
      - see below
 
 Placement
@@ -271,10 +271,16 @@ final database and its GDS in both modes at SS, TT and FF:
      - fail: 9 pins over the 0.32 ns slew limit at SS, worst 0.3314 ns
    * - slack
      - fail, see below
-   * - clocks, sdc, constrained, exceptions, goals, faults, record
-     - not reported: the run's timing audit of func at SS had run for over
-       30 minutes on one thread and had not ended when this record was
-       written, so these have no verdict from L2
+   * - clocks, sdc, constrained, exceptions, goals
+     - pass (the timing audit of func at SS took most of the run's 43
+       minutes, on one thread)
+   * - record
+     - error: ``runs/signoff.csv`` has no row yet, since this run was started
+       by hand without ``--record`` (``make signoff`` passes it)
+
+The run ended ``SIGNOFF FAIL``: 23 checks passed; structure, grid, ir, slack,
+electrical and record failed; frozen, antenna, rebuilt, levels and faults
+were not applicable.
 
 The slack misses are the ones that the ECO had started to repair::
 

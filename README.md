@@ -16,9 +16,9 @@ The design is **not signed off**. The RTL is frozen at commit `4a1d877`
 52% starting utilization. CI (`make ci`) runs the testbench with coverage and
 mutants and the flow through placement. Run L2, `make signoff` in a clean
 checkout, routed the design clean and streamed a GDS, and the full `signoff
-run` in func and shift judged it. Routing, DRC, LVS, equivalence, gate-level
-simulation, crossings and power pass; the clocks, sdc, constrained and
-exceptions checks had not reported when this page was written; slack (setup -21 ps, hold -7.5 ps at worst)
+run` in func and shift judged it. 23 checks pass, among them routing, DRC,
+LVS, equivalence, gate-level simulation, crossings, clocks, constraints and
+power; slack (setup -21 ps, hold -7.5 ps at worst)
 and slew on 9 pins are open, because the timing ECO did not finish, and so is
 IR drop (4.29% against 3%) (`runs/l2_signoff.rst`, `signoff/pending`). Figures below come from run
 L2, which ran the RTL and flow of commit `9bb451c` to the routed database and
