@@ -81,3 +81,8 @@ min = 54.0
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 21800
+max = 21810
