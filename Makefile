@@ -392,3 +392,6 @@ check-scan-negative: $(GATE)/scan_netlist.v $(BUILD)/scan_chains.txt
 	  { cat $(GATE)/scan_swapped.txt; echo "FAIL  simulation did not see the swap"; exit 1; }
 	@echo "ok    scan_shift_sim rejects the swapped copy:"
 	@grep -E '^scan: chain .*(ends|mismatches)|^scan_shift_sim' $(GATE)/scan_swapped.txt
+
+# Revision B1, hand-off views and the like, one file each
+include $(sort $(wildcard mk/*.mk))

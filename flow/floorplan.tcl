@@ -200,10 +200,12 @@ lappend names {*}[bus egr_header 0 95] egr_valid egr_ready ack_valid {*}[bus ack
 place_row [lreverse $names] [dict get $pin_layers east] east [expr {$core_y0 + $margin}] [expr {$keepout_y0 - 1.0}]
 
 # South edge, centre: scan in, AXI4-Lite, clocks and resets, scan controls and scan out
+# Sorted by name: get_ports returns object handles, whose order follows their memory addresses
 set axi_names {}
-foreach port [lsort -dictionary [get_ports s_axi_*]] {
+foreach port [get_ports s_axi_*] {
   lappend axi_names [get_full_name $port]
 }
+set axi_names [lsort -dictionary $axi_names]
 set names [concat [bus scan_in 0 15] $axi_names clk axi_clk rst_n axi_rst_n scan_enable scan_mode [bus scan_out 0 15]]
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set span [expr {[llength $names] * 0.2}]
