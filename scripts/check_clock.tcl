@@ -89,59 +89,99 @@ set gap [expr {$register_mean(clk) - $register_mean(axi_clk)}]
 result [expr {abs($gap) <= 30.0}] [format "axi_clk mean within 30 ps of clk (%.1f ps apart)" $gap]
 
 # Port registers
-# Registers within three cells of a functional port, in either direction, found in the database and held
-# to the mean of their clock.
-proc sequential {inst} {
+# Registers that a functional port feeds, or that feed one, found in the database and held to the mean of
+# their clock. Buffers, inverters, delay cells and the kept-net buffers are followed to any depth, so that
+# repair buffers cannot take a register out of the set. At most three other cells are crossed, which
+# covers the enable muxes and the reset gate on ready and valid outputs.
+proc register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-proc registers_after {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[sequential $inst]} {
-      lappend found [$inst getName]
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
-        }
+set single_path_masters {}
+proc pass_through {master} {
+  global single_path_masters
+  set name [$master getName]
+  if {![dict exists $single_path_masters $name]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      switch [$mterm getIoType] {
+        INPUT { incr inputs }
+        OUTPUT { incr outputs }
+        default { incr inputs 2 }
       }
     }
+    dict set single_path_masters $name [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential] && ![$master isBlock]}]
   }
-  return $found
+  return [dict get $single_path_masters $name]
 }
 
-proc registers_before {net depth} {
+# A net is queued again only when it is reached with more logic cells left than before, which also ends
+# any loop. A clock gate ends the trace without counting, and a tie cell marks the port as constant.
+proc trace_registers {start direction logic_cells} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[sequential $inst]} {
-      lappend found [$inst getName]
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
-        }
+  set constant 0
+  lassign [expr {$direction eq "after" ? {INPUT OUTPUT} : {OUTPUT INPUT}}] entry_type exit_type
+  set left [dict create [$start getId] $logic_cells]
+  set queue [list $start $logic_cells]
+  while {[llength $queue]} {
+    set queue [lassign $queue net budget]
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne $entry_type} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        if {[register $inst]} { dict set found [$inst getName] 1 }
+        continue
+      }
+      if {[regexp {^TIE} [$master getName]]} {
+        set constant 1
+        continue
+      }
+      set remaining [expr {[pass_through $master] ? $budget : $budget - 1}]
+      if {$remaining < 0} continue
+      foreach other [$inst getITerms] {
+        set other_mterm [$other getMTerm]
+        if {[$other_mterm getSigType] ne "SIGNAL" || [$other_mterm getIoType] ne $exit_type} continue
+        set next [$other getNet]
+        if {$next eq "NULL"} continue
+        set id [$next getId]
+        if {[dict exists $left $id] && [dict get $left $id] >= $remaining} continue
+        dict set left $id $remaining
+        lappend queue $next $remaining
       }
     }
   }
-  return $found
+  return [list [dict keys $found] $constant]
 }
 
 set port_instances {}
+set ports 0
+set constant_ports {}
+set unregistered {}
 foreach term [$block getBTerms] {
-  if {![regexp {^(req_|rsp_|egr_|ack_|s_axi_)} [$term getName]] || [$term getNet] eq "NULL"} continue
-  if {[$term getIoType] eq "INPUT"} {
-    set names [registers_after [$term getNet] 3]
-  } else {
-    set names [registers_before [$term getNet] 3]
+  if {![regexp {^(req_|rsp_|egr_|ack_|s_axi_)} [$term getName]]} continue
+  incr ports
+  set names {}
+  set constant 0
+  if {[$term getNet] ne "NULL"} {
+    set direction [expr {[$term getIoType] eq "INPUT" ? "after" : "before"}]
+    lassign [trace_registers [$term getNet] $direction 3] names constant
+  }
+  if {![llength $names]} {
+    if {$constant} { lappend constant_ports [$term getName] } else { lappend unregistered [$term getName] }
   }
   foreach name $names { dict set port_instances $name 1 }
 }
 puts "note  [dict size $port_instances] port registers"
+if {[llength $constant_ports]} {
+  puts "note  [llength $constant_ports] ports driven by a tie cell: [join [lsort $constant_ports]]"
+}
+set shown [lrange [lsort -dictionary $unregistered] 0 9]
+result [expr {![llength $unregistered]}] [format "every functional port reaches a register: %d of %d reach none%s" \
+  [llength $unregistered] $ports [expr {[llength $shown] ? " ([join $shown])" : ""}]]
 
 foreach clock {clk axi_clk} {
   set period [get_property [get_clocks $clock] period]
