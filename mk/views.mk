@@ -1,0 +1,83 @@
+# Hand-off views of a finished database
+# VIEWS_SOURCE holds the database and its GDS, and VIEWS_REVISION names the folder under views/. B1 takes the
+# same rules with its own database, for example make views VIEWS_SOURCE=$(BUILD)/b1/final VIEWS_REVISION=b1.
+
+VIEWS_REVISION ?= a0
+VIEWS_SOURCE ?= $(FINAL)
+VIEWS_CHAINS ?= $(BUILD)/scan_chains_cts.txt
+VIEWS_DIR := $(BUILD)/views/$(VIEWS_REVISION)
+VIEW_CORNERS := SS TT FF
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,waxwing.gds waxwing.lef waxwing.v waxwing.spef \
+  $(foreach corner,$(VIEW_CORNERS),waxwing_$(corner).lib) waxwing_func.sdc waxwing_shift.sdc \
+  waxwing_func_views.sdc scan_chains.txt pin_map.rst)
+
+.PHONY: views
+
+# The views take the database as it stands and never rebuild it, so that they are views of the database that
+# was signed off. Its files are hashed rather than named as prerequisites, because the flow's own rules would
+# otherwise rerun every stage whose scripts have changed since.
+VIEWS_INPUTS := $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.gds $(VIEWS_CHAINS)
+
+$(VIEWS_DIR)/source.sha: FORCE
+	@for file in $(VIEWS_INPUTS); do \
+	  test -s $$file || { echo "views: $$file is missing or empty, so the database must be built first"; exit 1; }; done
+	@mkdir -p $(@D)
+	@sha1sum $(VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Each view's wall time goes to times.txt beside it, and a view that comes out missing or empty fails.
+define view_step
+	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	@start=$$(date +%s); \
+	$(1) > $(BUILD)/logs/views_$(VIEWS_REVISION)_$(notdir $@).log 2>&1 || \
+	  { tail -20 $(BUILD)/logs/views_$(VIEWS_REVISION)_$(notdir $@).log; rm -f $@; exit 1; }; \
+	test -s $@ || { echo "views: $@ is missing or empty"; exit 1; }; \
+	echo "$(notdir $@) $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(VIEWS_DIR)/times.txt
+endef
+
+VIEW_SESSION := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR)
+
+# Layout, abstract and netlist
+$(VIEWS_DIR)/waxwing.gds: $(VIEWS_DIR)/source.sha
+	$(call view_step,cp $(VIEWS_SOURCE)/6_final.gds $@)
+
+$(VIEWS_DIR)/waxwing.lef: $(VIEWS_DIR)/source.sha flow/views_abstract.tcl
+	$(call view_step,$(VIEW_SESSION) $(OPENROAD) flow/views_abstract.tcl)
+
+$(VIEWS_DIR)/waxwing.v: $(VIEWS_DIR)/source.sha flow/views_netlist.tcl
+	$(call view_step,$(VIEW_SESSION) $(OPENROAD) flow/views_netlist.tcl)
+
+# Parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(VIEWS_DIR)/waxwing.spef: $(VIEWS_DIR)/source.sha flow/setup.tcl flow/extract.tcl
+	$(call view_step,DATABASE=$(VIEWS_SOURCE)/6_final.odb SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+# Constraints
+$(VIEWS_DIR)/waxwing_%.sdc: constraints/%.sdc
+	$(call view_step,cp $< $@)
+
+$(VIEWS_DIR)/waxwing_func_views.sdc: constraints/func.sdc scripts/views_sdc.tcl
+	$(call view_step,tclsh scripts/views_sdc.tcl $< $@)
+
+# Liberty, one corner a session
+$(VIEWS_DIR)/waxwing_%.lib: $(VIEWS_DIR)/waxwing.spef $(VIEWS_DIR)/waxwing_func_views.sdc flow/views_liberty.tcl
+	$(call view_step,$(VIEW_SESSION) CORNER=$* $(OPENROAD) flow/views_liberty.tcl)
+	@test -s $(VIEWS_DIR)/clock_crossing_$*.rpt || { echo "views: no clock crossing report at $*"; rm -f $@; exit 1; }
+	@grep '^Crossing' $(BUILD)/logs/views_$(VIEWS_REVISION)_$(notdir $@).log
+
+# Scan chains and pin map
+$(VIEWS_DIR)/scan_chains.txt: $(VIEWS_DIR)/source.sha
+	$(call view_step,cp $(VIEWS_CHAINS) $@)
+
+$(VIEWS_DIR)/pin_map.rst: $(VIEWS_DIR)/source.sha scripts/pin_map.tcl
+	$(call view_step,DATABASE=$(VIEWS_SOURCE)/6_final.odb OUT=$@ $(OPENROAD) scripts/pin_map.tcl)
+
+views: $(VIEW_FILES)
+	@status=0; for file in $(VIEW_FILES); do \
+	  name=$$(basename $$file); \
+	  if [ -s $$file ]; then size=$$(du -h $$file | cut -f1); \
+	  elif [ -e $$file ]; then size=empty; status=1; else size=missing; status=1; fi; \
+	  time=$$(awk -v name=$$name '$$1 == name { time = $$2 " s" } END { print time }' $(VIEWS_DIR)/times.txt); \
+	  printf '%-26s %8s %8s\n' "$$name" "$$size" "$$time"; done; \
+	exit $$status
