@@ -414,11 +414,18 @@ core. An AXI4-Lite reset alone changes no register.
      - ``UNDERFLOW``
      - an acknowledgment that would take a source counter below 0
    * - 7
-     - reserved
-     - never set in revision A0, reads 0
+     - ``FENCE_WHILE_FULL``
+     - revision B1 only: a fence in the scoreboard stage while every scoreboard
+       entry is in use (see Revision B1). Reserved in A0, where it reads 0
 
 Writing 1 to a bit clears it. An event in the same cycle as the clear wins, and
 the bit stays set.
+
+A read of ``STATUS`` returns the bits as they stand in the ``clk`` cycle that
+begins at the first ``axi_clk`` edge after the one at which ``s_axi_arvalid``
+and ``s_axi_arready`` were both 1. An event in a ``clk`` cycle that ends at or
+before that edge is seen by the read, and an event in any later cycle is not.
+``s_axi_rvalid`` rises one ``axi_clk`` cycle later.
 
 Windows
 ~~~~~~~
@@ -470,10 +477,31 @@ Revision B1
 Revision B1 is a metal-only respin of A0 with two changes. Everything else on
 this page holds for both revisions.
 
-* A load forwards only from a pending write with its own source tag. A load
-  whose youngest covering write has another source tag waits until that write
-  has been granted to egress, and then leaves on egress with data 0, like a load
-  whose write does not cover it. ``CROSS_SOURCE_FORWARDS`` then stays at 0.
-* ``STATUS`` bit 7 (``FENCE_WHILE_FULL``) is set when a fence passes its order
-  point while every scoreboard entry is in use. It is a sticky W1C bit like the
-  others.
+A load is forwarded only when the youngest pending write to its block covers
+it and has the load's own source tag. A load whose youngest pending write
+covers it but has another source tag waits in the scoreboard stage until that
+write has been granted to egress. It then leaves on egress like a load whose
+youngest pending write does not cover it, and never on the response port.
+Ordering rule 3 then also requires the write to have the load's source tag,
+and ``CROSS_SOURCE_FORWARDS`` stays 0. For example, source 3 writes a whole
+block and source 5 then loads from it. A0 forwards the load and counts it in
+``CROSS_SOURCE_FORWARDS``. B1 sends the load to egress behind the write.
+
+``STATUS`` bit 7 (``FENCE_WHILE_FULL``) is a sticky bit, set at the end of
+every ``clk`` cycle in which both of the following hold:
+
+* A fence is in the scoreboard stage. A fence is there for one cycle when it
+  passes its order point, and also for the cycle in which it is parked, so a
+  parked fence is there twice. A fence that waits to be parked while the hold
+  queue is full is there in every cycle that it waits, and each of them counts.
+* Every one of the ``SCOREBOARD_ENTRIES`` scoreboard entries is in use at the
+  start of the cycle, that is, the writes that passed their order point before
+  this cycle and had not been granted before it name ``SCOREBOARD_ENTRIES``
+  different blocks. A write granted in this cycle still counts.
+
+A ``STATUS`` write with bit 7 of ``s_axi_wdata`` at 1 and ``s_axi_wstrb[0]`` at
+1 clears it, at the one ``clk`` edge at which the write takes effect. A set in
+the same cycle wins, as for bits 0 to 2, and the read rule above applies to it
+as well. A core reset clears bit 7 with the other bits, and it stays 0 while
+the core is in reset. An AXI4-Lite reset alone leaves bits 0 to 2 and bit 7
+unchanged.

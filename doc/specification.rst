@@ -718,16 +718,27 @@ as follows:
      - 841
 
 The hold from S fans out to the earlier stages as clock-gate enables, so it
-must also meet the setup of the ICG enable pins. Flops and clock buffers are LVT, and
-SLVT is used on critical paths only, within 35% of cells.
+must also meet the setup of the ICG enable pins.
 
-So far timing has been measured only after placement, with ideal clocks. In
-P2 (32 entries) the worst ``clk`` path, from the S header into the underflow
-flag, has about 0.6 ns of slack, and SLVT is 7.5% of cells. The respin
-reserve of 150 ps is met through ``forward_s`` (233 ps) and missed through
-``hold_s`` (118.9 ps, from the S header to the S valid flop). The three AXI
-readies still failed there by 55 ps through the core reset, which the
-``axi_clk`` copy described under Resets removes.
+Flops and clock buffers are LVT, and SLVT is used on critical paths only,
+within 35% of cells. That Vt plan has no place for RVT, so no RVT cell is ever
+placed. Synthesis maps to the LVT and SLVT libraries alone (``ASAP7_USE_VT`` in
+``flow/config.mk``), and every stage bars ``*_ASAP7_75t_R`` along with the
+other cells on the do-not-use list (``DONT_USE`` in the Makefile,
+``dont_use_cells`` in ``flow/setup.tcl``). The RVT buffer library is still
+read at every stage, only because the constraints name ``BUFx4_ASAP7_75t_R``
+as the driving cell of the input ports. No run has tried RVT cells, so their
+effect on leakage and timing here has not been measured.
+
+Timing is signed off on the routed and extracted database. L6
+(``runs/l6_signoff.rst``), a ``make signoff`` from a clean checkout at 24
+entries, measured +21.6 ps of setup in ``func`` at SS and +2.5 ps of hold at
+FF in both ``func`` and ``shift``, after the flow's timing ECO. It kept
+172.4 ps of setup slack through ``hold_s`` and ``forward_s``, so the 150 ps
+respin reserve is met, and SLVT was 9.1% of 60,830 cells. The placement runs
+before it (P2 at 32 entries, with ideal clocks) had missed the reserve through
+``hold_s`` (118.9 ps), and the three AXI readies had failed by 55 ps through
+the core reset, which the ``axi_clk`` copy described under Resets removed.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -762,9 +773,14 @@ margin.
      - ``axi_clk``
      - 1,060 ps in and out
      - 2,352 - 1,060 - 35 = 1,257 ps
-   * - ``scan_*``
+   * - ``scan_*`` in ``func``
      - south
-     - tester clock (``shift``)
+     - ``clk``
+     - 200 ps in and out
+     - 1,176 - 200 - 35 = 941 ps
+   * - every port in ``shift``
+     - all
+     - tester clock
      - 1,060 ps in and out
      - 10,000 - 1,060 - 35 = 8,905 ps
 
@@ -795,8 +811,13 @@ Every exception in ``constraints/`` carries its reason. The reset pins are
 asynchronous, so their path into the first synchronizer flop has a maximum
 delay that keeps the wire from the south pins short, and no hold check.
 Everything after that flop is timed. In ``func``, ``scan_enable`` and
-``scan_mode`` are held at 0 by case analysis, and the scan data ports are not
-timed because the chains are idle. They are timed in ``shift``.
+``scan_mode`` are held at 0 by case analysis. The scan data ports are still
+timed there, against ``clk`` with an external delay of 200 ps, which is what
+the south pins need for their own wiring, so that every port has a budget.
+With ``scan_enable`` at 0, ``scan_in`` reaches no flop through the scan muxes,
+and ``scan_out`` shows the last flop of its chain, which nothing outside reads.
+In ``shift`` the tester's 1,060 ps applies to the scan ports and the
+functional ports alike (``constraints/shift.sdc``).
 
 Test
 ----
@@ -877,39 +898,135 @@ centre to centre along the rows by the placement report.
 Revision B1
 -----------
 
-B1 is a metal-only respin of the routed A0 database with two changes:
+B1 is a metal-only respin of the routed A0 database with two changes. Each is
+at most 30 gates, built only from spare and tie cells. No instance is added,
+moved or resized, and only routing and via layers change. Each change is a
+script on the routed A0 database and is proved equivalent to the patched RTL.
+The RTL change is ``eco/b1/rtl.patch``, which ``make b1-rtl`` applies to a copy
+of ``rtl/`` in ``build/waxwing/b1/rtl``. B1 has its own sign-off configuration
+with the same limits and a ``[frozen]`` table, and a script checks that every
+instance's master, location and orientation in B1 match A0. The port view of
+both changes is in *Interface*, under Revision B1.
 
-#. A load forwards only from a pending write with its own source tag. A hit on
-   a covering write of another source holds the load in S like a non-covering
-   hit, until that write is granted, and the load then leaves on egress.
-   ``CROSS_SOURCE_FORWARDS`` therefore stays at 0.
-#. ``STATUS`` bit 7 becomes a sticky, write-one-to-clear bit that is set when a
-   fence is in S while the scoreboard is full.
+Forward from the own source only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change is at most 30 gates, built only from spare and tie cells. No
-instance is added, moved or resized, and only routing and via layers change.
-Each change is a script on the routed A0 database, with the RTL change as a
-patch in ``eco/``, and is proved equivalent to the patched RTL. B1 has its own
-sign-off configuration with the same limits and a ``[frozen]`` table, and a
-script checks that every instance's master, location and orientation in B1
-match A0.
+A load forwards only from a pending write with its own source tag. The
+scoreboard already computes ``same_source_s``, which is 1 when the youngest
+write of the hit entry has the load's source tag, whether or not that write
+covers the load. B1 puts one AND2 on ``forward_s``, and every load of
+``forward_s`` moves to its output (``forward_own_source`` in the patch). That
+includes the term that tells S whether its request leaves, so a load that hits
+a covering write of another source has no way out of S and holds there, as a
+load does whose youngest write does not cover it (the first S row of the Holds
+table). It holds until that write is granted. The grant releases the entry at
+the end of its cycle, because no newer write can pass S while the load sits
+there, and in the next cycle the load misses and goes to the load FIFO (or
+holds while the FIFO is full). It never takes a response credit.
+``CROSS_SOURCE_FORWARDS`` then stays 0, because its event is the gated forward
+with ``same_source_s`` at 0. The counter and its gate stay, because a metal
+change removes no cell.
+
+``hold_s`` is not cut. It carries the new hold because the leave term reads
+the gated forward. The AND2 adds one gate level and its detour to every path
+through ``forward_s``, including those on to ``hold_s``, which is what the
+150 ps respin reserve is for. L6 kept 172.4 ps through both nets
+(``runs/l6_signoff.rst``). ``same_source_s`` comes from the same reduction as
+the cover term of ``forward_s`` and is one gate shallower in the RTL, but in A0
+it has no path into ``hold_s``. No A0 figure covers that new path, so the
+ECO's own timing must check it.
+
+Fence while full
+~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 7 (``FENCE_WHILE_FULL``) is set at the ``clk`` edge that ends
+any cycle in which ``fence_in_s`` and ``scoreboard_full`` are both 1.
+
+* ``fence_in_s`` is 1 in every cycle in which S holds a valid fence (opcode 2),
+  whatever the fence does in that cycle. A fence that retires counts, and so
+  does one that is parked, so a parked fence counts once when it is parked and
+  again when it re-enters from the hold queue at its order point. A fence held
+  in S (it must be parked, the hold queue is full and its head is not clear)
+  counts in every cycle that it holds, and any one of them with the scoreboard
+  full sets the bit.
+* ``scoreboard_full`` is the AND of the registered valid bits of all
+  ``SCOREBOARD_ENTRIES`` entries, as they stand at the start of the cycle. An
+  entry whose youngest write is granted in that cycle is released only at its
+  end, so it still counts as in use. Only a write in S allocates an entry, so
+  no entry is allocated in a cycle in which S holds a fence.
+
+A ``STATUS`` write with ``w_data[7]`` at 1 clears the bit in the cycle of
+``status_write_strobe``, which already requires ``s_axi_wstrb[0]``. A set in the
+same cycle wins, as for bits 0 to 2 (ordering rule 9). A read returns the bit
+if its set cycle ended at or before the first ``axi_clk`` edge after the read
+address was accepted, as for the other ``STATUS`` bits (*Interface*, under
+Registers). The core reset clears it synchronously, like bits 0 to 2, and it
+stays 0 while ``core_reset`` is 1. An AXI reset alone leaves bits 0 to 2 and
+bit 7 unchanged, since it clears only the channel registers.
+
+The bit's flop is a spare scan flop on a ``clk`` leaf. No ASAP7 scan flop has
+an asynchronous reset, so the reset is a gate on its D input. ASAP7 has no
+flop with an enable, and in a Yosys and ABC mapping of the A0 RTL the load
+enable of ``read_data`` is merged into the logic ahead of each flop (bit 7
+ends in an ``AO32`` that also takes the read strobe). No net is therefore sure
+to carry bit 7 of the read word before the enable. B1 ORs the bit, ANDed with
+``status_bit7_read_select``, into the D pin of ``read_data[7]`` after the
+enable, and the patch writes the RTL in exactly that form, so that the two
+agree register by register. ``read_data[7]`` can then also become 1 between
+reads, while the last read address was ``STATUS`` and the bit is set. A
+response samples ``read_data`` only one ``clk`` cycle after its load, so no
+response differs.
+
+Gates
+~~~~~
+
+The counts are of the two-input functions as the patch writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic
+     - Gates
+   * - own-source forward
+     - ``forward_s`` AND ``same_source_s``, feeding every former load of
+       ``forward_s``
+     - 1 AND2
+   * - ``FENCE_WHILE_FULL``
+     - set: ``fence_in_s`` AND ``scoreboard_full``. Clear:
+       ``status_write_strobe`` AND ``w_data[7]``. Next state: set OR (bit AND
+       NOT clear), then AND NOT ``core_reset`` as the reset gate. Read: bit AND
+       ``status_bit7_read_select``, ORed into the D pin of ``read_data[7]``
+     - 5 AND2, 2 OR2, 2 INV and 1 spare scan flop
+
+The spare groups hold no AND2 or OR2, so each is an ``AO22`` with one input
+pair tied (to ``TIELO`` for an AND2, to ``TIEHI`` for an OR2), or a ``NAND2`` or
+``NOR2`` with an ``INV``. The spare flop (``SDFHx1``) and the mapped flops
+(``DFFHQNx1``) have only a QN output, so the polarity of ``w_data[7]`` and of
+the bit may cost one ``INV`` each. Built with ``AO22`` cells, the second
+change takes at most 11 gates and the flop. A Yosys synthesis of the A0 and
+patched RTL without technology mapping (``read_slang``, ``synth -noabc``)
+differs by 9 cells, all in these two functions: 2 AND in ``u_scoreboard``,
+and 3 AND, 1 NOT, 2 OR and the new flop with its synchronous reset in
+``u_axi_regs``, where ``read_data[7]`` also becomes a flop with a synchronous
+set (the OR at its D pin). Mapped to ASAP7 with ABC, the totals also moved in
+modules whose RTL did not change (``u_order_control`` by 62 cells), so the
+mapped count is no measure of the change.
+
+Nets kept for B1
+~~~~~~~~~~~~~~~~
 
 A0 is built so that both changes fit:
 
-* The scoreboard already computes whether the youngest write's source tag
-  equals the load's. A0 counts forwards between different sources with it, so
-  the signal exists in the netlist. B1 gates the forward with it and adds the
-  hold.
-* ``STATUS`` bit 7 is reserved and reads 0 in A0. The fence-in-S and
-  scoreboard-full signals already exist, and the bit's flop comes from a spare
-  group. The ``STATUS`` read select already gates bits 0 to 2, so B1 only adds
-  bit 7 to its loads.
+* The scoreboard already computes ``same_source_s``. A0 counts forwards between
+  different sources with it, so the signal exists in the netlist.
+* ``STATUS`` bit 7 is reserved and reads 0 in A0. The ``STATUS`` read select
+  already gates bits 0 to 2, so B1 only adds bit 7 to its loads.
 * The nets below are kept as single-driver nets through synthesis and repair
   (``keep`` and ``dont_touch``), and every consumer of each is fed from that
   one net, so there is a single place to cut.
-* Paths through the forward decision and the S hold keep at least 150 ps of
-  setup slack in A0, room for one spare gate level and its detour (not yet
-  met through ``hold_s``, see Timing plan).
+* Paths through ``forward_s`` and ``hold_s`` keep at least 150 ps of setup
+  slack in A0, room for one spare gate level and its detour (172.4 ps in L6).
 * Each kept net passes through its own small module (``waxwing_keep_net``),
   so synthesis sees one driver and cannot rebuild the function for each
   consumer. ``scripts/check_respin_nets.tcl`` checks that each net has exactly
@@ -925,25 +1042,26 @@ A0 is built so that both changes fit:
      - B1 use
    * - ``forward_s``
      - a load in S is forwarded in this cycle
-     - gated with ``same_source_s``
+     - every load moves to ``forward_s`` AND ``same_source_s``
    * - ``same_source_s``
-     - the youngest write's source tag equals the load's
-     - gates the forward, feeds the hold
+     - the youngest write of the hit entry has the load's source tag
+     - gates the forward
    * - ``hold_s``
      - the S stage holds
-     - takes the cross-source hold
+     - not cut, carries the new hold
    * - ``fence_in_s``
-     - a fence is in S in this cycle
+     - a fence is in S in this cycle, whatever it does there
      - sets bit 7
    * - ``scoreboard_full``
-     - no free scoreboard entry
+     - every entry's valid bit is 1 at the start of the cycle
      - sets bit 7
    * - ``status_write_strobe``
-     - the one-cycle ``clk`` strobe of a ``STATUS`` write
-     - clears bit 7
+     - the one-cycle ``clk`` strobe of a ``STATUS`` write with
+       ``s_axi_wstrb[0]`` at 1
+     - clears bit 7 with ``w_data[7]``
    * - ``status_bit7_read_select``
      - the read select of ``STATUS``, which in A0 gates bits 0 to 2
-     - returns bit 7
+     - returns bit 7 at the D pin of ``read_data[7]``
 
 Size
 ----
