@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl constraints/func.sdc
 
-.PHONY: all eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
 all: gds
 
@@ -145,7 +145,7 @@ $(BUILD)/stamps/extract.sha: $(BUILD)/5_2_route.odb flow/setup.tcl flow/extract.
 $(BUILD)/5_2_route.spef: $(BUILD)/stamps/extract.sha
 	$(call run_stage,flow/extract.tcl)
 
-# The ECO runs in three sessions: Vt swaps for shift hold at FF alone, then shift, then func.
+# The ECO runs in three sessions: shift hold at FF alone (Vt swaps, then buffers), the clock edits, then func.
 $(BUILD)/stamps/eco.sha: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(SETUP) constraints/shift.sdc flow/eco.tcl FORCE
 	$(stamp)
 $(BUILD)/5_3_eco_swap.odb: export ECO_MODE = swap
@@ -311,9 +311,9 @@ signoff: gds
 	@status=0; start=$$(date +%s); \
 	( signoff run signoff/waxwing.toml -j $(THREADS) --record --out build/signoff/full > $(BUILD)/logs/signoff.log 2>&1; \
 	  echo $$? > $(BUILD)/logs/signoff.status ) & \
-	for target in check-layout check-layout-negative check-clock check-clock-negative check-ci-final \
-	  check-xcheck-final check-xcheck-negative check-scan-final check-scan-negative check-reserve-final \
-	  check-reserve-negative; do \
+	for target in check-layout check-layout-negative check-clock check-clock-negative check-clock-trace-negative \
+	  check-instances-negative check-ci-final check-xcheck-final check-xcheck-negative check-scan-final \
+	  check-scan-negative check-reserve-final check-reserve-negative pictures report-paths report-hold-buffers; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	wait; cat $(BUILD)/logs/signoff.log; \
 	[ "$$(cat $(BUILD)/logs/signoff.status)" = 0 ] || status=1; \
@@ -322,6 +322,11 @@ signoff: gds
 
 check-ci-final: $(FINAL)/6_final.odb
 	scripts/check_ci.sh $(FINAL)/6_final.odb $(BUILD)/checks/final
+
+# Pictures of the final layout: one colour, and one colour for each unit
+pictures: $(FINAL)/6_final.odb
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(FINAL)/6_final.def -rd out=$(BUILD)/reports/final.png -rd width=400
+	klayout -zz -r scripts/layout_units.py -rd def_file=$(FINAL)/6_final.def -rd out=$(BUILD)/reports/units.png
 
 # Entry points kept by other parts of the project
 model:

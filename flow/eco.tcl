@@ -1,9 +1,10 @@
 # Timing ECO on the routed database against its extracted parasitics
 # Three sessions, because OpenSTA can't replace a port delay that has a reference pin, and the two modes'
-# SDCs give the AXI ports different ones. ECO_MODE=swap takes shift hold by Vt swaps at FF alone,
-# ECO_MODE=shift the clock edits and shift hold by buffers at SS and FF, and ECO_MODE=func the func repairs.
-# With both corners loaded, the reference pin's latency mixes them, and L5's worst shift hold path read
-# 1.5 ps kinder than at FF alone and 4 ps kinder than in sign-off.
+# SDCs give the AXI ports different ones. ECO_MODE=swap repairs shift hold at FF alone, by Vt swaps and
+# then buffers, ECO_MODE=shift makes the clock edits at SS and FF, and ECO_MODE=func the func repairs.
+# A port delay counts from the register that at_mean_arrival finds nearest the mean at every loaded
+# corner, and sign-off picks one for each corner. With both corners loaded, L6's AXI inputs read 0.9 ps
+# kinder at FF than in sign-off (runs/t1_eco_timing.rst), which is why shift hold is repaired at FF alone.
 
 set mode $::env(ECO_MODE)
 set corners [expr {$mode eq "swap" ? {fast} : {slow fast}}]
@@ -22,15 +23,35 @@ set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# scan_enable stays free in both sessions. In func, the shift links then keep their hold repair. In
+# The nets that earlier sessions changed have lost their wires and have no parasitics here.
+proc parasitics {} {
+  uplevel #0 {
+    if {[llength $corners] > 1} {
+      foreach corner $corners {
+        read_spef -corner $corner $build/5_2_route.spef
+      }
+    } else {
+      read_spef $build/5_2_route.spef
+    }
+  }
+}
+
+# scan_enable stays free in every session. In func, the shift links then keep their hold repair. In
 # shift, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with the
 # mode's case analysis every register behind a gate would go untimed, while sign-off times them.
+# The case analysis is kept out while the SDC is read as well, because at_mean_arrival would otherwise
+# pick its register from the 2,386 ungated ones, which put L6's AXI inputs 4.3 ps kinder at FF.
 proc constraints {} {
   uplevel #0 {
     set ::clock_tree_built 1
+    rename set_case_analysis sdc_case_analysis
+    proc set_case_analysis {value objects} {
+      if {[get_full_name $objects] ne "scan_enable"} { sdc_case_analysis $value $objects }
+    }
     read_sdc constraints/[expr {$mode eq "func" ? "func" : "shift"}].sdc
+    rename set_case_analysis {}
+    rename sdc_case_analysis set_case_analysis
     set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_enable]
     if {$mode eq "func"} {
       source flow/respin_reserve.tcl
       set_max_fanout 24 [current_design]
@@ -117,15 +138,12 @@ proc remove_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# The nets that the shift session changed have lost their wires and have no parasitics here.
+# Parasitics before the constraints, so that at_mean_arrival picks its register on the routed clock
+# tree as sign-off does. Picked without wires, it put L6's AXI inputs 4.3 ps off at FF. They are read
+# again after, because func.sdc sets the scan port loads after that pick.
+parasitics
 constraints
-if {[llength $corners] > 1} {
-  foreach corner $corners {
-    read_spef -corner $corner $build/5_2_route.spef
-  }
-} else {
-  read_spef $build/5_2_route.spef
-}
+parasitics
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_${mode}_setup_before.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_${mode}_hold_before.rpt
 slack_summary "Routed, $mode"
@@ -135,6 +153,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [footprint $inst]]
 }
 set pins_before [net_pins $block]
+
+# Hold margin
+# Shift hold at FF is set by the AXI inputs, whose budget counts from the register nearest the clk mean.
+# A reroute can move that pick, and the registers within 0.5 ps of L6's mean differ by 2.4 ps in early
+# latency. Paths that the ECO left alone moved by up to 2.0 ps at FF from L6N to L6, so shift keeps
+# 4.5 ps. Func ports have 8 ps of hold at FF, so func needs only the drift and keeps 3.0 ps.
+set hold_margin [expr {$mode eq "func" ? 3.0 : 4.5}]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 if {$mode eq "shift"} {
@@ -205,15 +230,19 @@ if {$mode eq "shift"} {
   slack_summary "Clock edits"
 
   # Hold in shift
-  if {[catch {repair_timing -hold -hold_margin 2 -verbose} message]} {
+  # The swap session has repaired shift hold at FF alone. This pass catches what the clock edits moved.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
     puts "Hold repair stopped: $message"
   }
 }
 
 if {$mode eq "swap"} {
-  # At FF alone our extraction read L5's worst shift hold path 2.5 ps kinder than sign-off, so swaps
-  # reach 5 ps.
-  swap_for_hold 5
+  # Shift hold at FF
+  # Vt swaps cost no reroute, so they reach further than the buffers.
+  swap_for_hold [expr {$hold_margin + 1.5}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+    puts "Hold repair stopped: $message"
+  }
 }
 
 if {$mode eq "func"} {
@@ -222,8 +251,8 @@ if {$mode eq "func"} {
   repair_design -slew_margin 2 -cap_margin 5
   # -skip_pin_swap: the resizer's pin swap does not honour dont_touch on the respin nets (flow/detail_place.tcl).
   repair_timing -setup -skip_pin_swap -setup_margin 5 -repair_tns 100 -verbose
-  swap_for_hold 5
-  if {[catch {repair_timing -hold -hold_margin 2 -verbose} message]} {
+  swap_for_hold [expr {$hold_margin + 1.5}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
     puts "Hold repair stopped: $message"
   }
   repair_timing -setup -skip_pin_swap -setup_margin 5 -repair_tns 100 -verbose
@@ -251,7 +280,7 @@ global_connect
 
 # Nets that changed lose their wires
 # These are the nets whose pins changed, the nets of every new, moved or resized cell, and in func the
-# nets that the shift session left without a wire.
+# nets that the swap and shift sessions left without a wire.
 set rerouted {}
 if {$mode eq "func"} {
   foreach net [$block getNets] {
@@ -324,8 +353,8 @@ if {[llength $rerouted] == 0} {
 }
 
 # Global route
-# A full route gives every net a guide, also those that the shift session changed. The router keeps
-# the wires that are left.
+# A full route gives every net a guide, also those that the swap and shift sessions changed. The router
+# keeps the wires that are left.
 global_route -congestion_report_file $reports/eco_congestion.rpt
 
 write_db $build/5_3_eco_unrouted.odb
