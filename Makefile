@@ -335,14 +335,16 @@ model:
 bench:
 	signoff run signoff/waxwing.toml --only lock,design,bench
 
-# The test command that CI runs: the lock, the testbench with its coverage and mutants, and the flow
-# through placement
+# The test command that CI runs: the lock, the testbench with its coverage and mutants, the B1 bench on
+# the patched RTL and its cases on A0, and the flow through placement
 bench-ci:
 	signoff run signoff/waxwing.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci:
 	@status=0; \
 	$(MAKE) --no-print-directory bench-ci || status=1; \
+	$(MAKE) --no-print-directory bench-b1 || status=1; \
+	$(MAKE) --no-print-directory bench-b1-negative || status=1; \
 	$(MAKE) --no-print-directory flow-ci || status=1; \
 	exit $$status
 

@@ -1003,8 +1003,15 @@ The spare groups hold no AND2 or OR2, so each is an ``AO22`` with one input
 pair tied (to ``TIELO`` for an AND2, to ``TIEHI`` for an OR2), or a ``NAND2`` or
 ``NOR2`` with an ``INV``. The spare flop (``SDFHx1``) and the mapped flops
 (``DFFHQNx1``) have only a QN output, so the polarity of ``w_data[7]`` and of
-the bit may cost one ``INV`` each. Built with ``AO22`` cells, the second
-change takes at most 11 gates and the flop. A Yosys synthesis of the A0 and
+the bit may cost one ``INV`` each. Built with ``AO22`` cells alone, the
+second change would take 11 gates and the flop. A group holds only two
+``AO22`` and two ``INV``, so in the ECO's trial on L6's database
+(``flow/b1_eco.tcl``) three of the functions fell back to a ``NAND2`` or
+``NOR2`` with an inverter, and the change took 12 gates and the flop, against
+the limit of 30. The AND of the first change reads ``same_source_s`` at the
+input of its keep buffer, the same signal one buffer earlier, because on
+placement estimates the new path into ``hold_s`` had 42 ps of setup slack from
+there and -6 ps from the buffer's output. A Yosys synthesis of the A0 and
 patched RTL without technology mapping (``read_slang``, ``synth -noabc``)
 differs by 9 cells, all in these two functions: 2 AND in ``u_scoreboard``,
 and 3 AND, 1 NOT, 2 OR and the new flop with its synchronous reset in

@@ -102,3 +102,136 @@ Known weaknesses
   than one source are not reached.
 * The scan-mode case checks normal operation with ``scan_mode`` at 1. It does
   not check that the reset pins reach the flops directly.
+
+Revision B1
+-----------
+
+The B1 testbench is the A0 bench with ``eco/b1/tb.patch`` applied, which
+``make b1-bench-files`` writes to ``build/waxwing/b1/tb``. It builds the
+reference model with its ``REVISION_B1`` parameter set, and the A0 bench keeps
+the default of 0, under which the model behaves exactly as before (the eleven
+A0 runs print the same logs with either model source). With the parameter set,
+the model fails any forward from a write of another source, expects
+``CROSS_SOURCE_FORWARDS`` to read 0, and expects egress instead wherever a run
+asks for a forward whose youngest pending write has another source. For
+``FENCE_WHILE_FULL`` it counts the blocks that have a write between acceptance
+and egress, which is never fewer than the scoreboard entries in use. While a
+fence that may still be in S meets that count at ``SCOREBOARD_ENTRIES``, the
+bit is left open. A case states when its fence meets a full scoreboard, and the
+bit must then read 1. Where no fence could have met one, it must read 0.
+
+``eco/b1/design.json`` names the twelve runs that the sign-off allows: the
+eleven A0 runs and ``+test=b1``. Where an A0 run forwards between sources with
+egress stopped, its load would hold S for good in B1, so the patch gives that
+load the write's own source. This touches the latency sweep, back-to-back
+forwards, scoreboard sweep and mixed stream of ``forward``, the scoreboard
+capacity check used by ``workload``, ``backpressure`` and ``stress``, and the
+counter section of ``review``. Random traffic keeps its mixed sources, so every
+random run still meets covering writes of other sources.
+
+``+test=b1`` runs the cases below in turn, and ``+test=b1 +case=NAME`` runs one.
+They are written in SystemVerilog alone and read no file. To stop every grant
+with egress low, the status cases send eight loads that miss, which take the
+four credits of the east buffer and fill the four-entry load queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``cross_source``
+     - A load hitting a covering write of another source, egress stopped
+       behind eight writes and the load queue empty. The load stays in S for
+       100 cycles, nothing behind it leaves (a load of the write's own source
+       included), and once egress resumes it leaves on egress after the write
+       and before a later write to its block. Then a partial write of another
+       source over an older write of the load's own source, and the hit swept
+       over eight spacings with egress running. ``CROSS_SOURCE_FORWARDS``
+       reads 0.
+   * - ``same_source``
+     - Forwards from the load's own source in three shapes (whole, partial, the
+       youngest of two writes) at six spacings, uncontended, each within 7
+       cycles of acceptance
+   * - ``status``
+     - Bit 7 stays 0 for a fence with one entry free and for a full scoreboard
+       without a fence, and is set by a fence with every entry in use. It holds
+       after the scoreboard drains and through writes with bit 7 at 0 or with
+       ``s_axi_wstrb[0]`` at 0, and a 1 in bit 7 clears it. A fence held in S
+       behind a full hold queue keeps it set through a clear while the
+       scoreboard is full, and sets nothing once the writes have left. A fence
+       parked with entries free sets nothing until it re-enters S with the
+       scoreboard full, and a fence parked with the scoreboard full sets it.
+   * - ``status_clear``
+     - A clear of bits 0 and 7 swept over 24 steps across a reserved request
+       and a fence one cycle behind it, with the scoreboard full. Exactly one
+       step may read bit 7 without bit 0: the step at which the clear meets the
+       fence and loses to it, while it cleared the reserved request's bit one
+       cycle earlier.
+   * - ``status_read``
+     - A ``STATUS`` read swept across the same pair. Exactly one step may see
+       bit 0 without bit 7, so bit 7 is sampled at the same edge as bits 0 to 2.
+   * - ``resets``
+     - Bit 7 set, then an AXI reset alone in traffic without fences. The first
+       read after it and one after the drain return the bit set. Bit 7 set
+       again, then a core reset in traffic with the full scoreboard and its
+       fence still in place. A read and a write held over the reset go in the
+       first cycle after it, and that read and a later one return 0.
+
+B1 results
+~~~~~~~~~~
+
+On the B1 RTL (``eco/b1/rtl.patch`` of commit ``e3bb7c3``, built by ``make
+b1-rtl``), ``signoff run signoff/waxwing_b1.toml --only design,bench`` passed
+the design check (14 of 14 items) and the bench (16 of 16 items, 12 of 12
+runs), at 54.42 GB/s and a forward latency of 6 cycles. The clear sweep read
+``000000233333333333333333`` and the read sweep ``333333100000000000000000``
+(bit 0 plus twice bit 7 at each step). The lock check passed in a run of its
+own. ``make bench-b1`` as one command has not been run yet.
+
+``make bench-b1-negative`` runs each case alone on the A0 RTL and requires its
+own error. Its first errors there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - On A0
+   * - ``cross_source``
+     - ``response: load 9 must not be forwarded``
+   * - ``status``
+     - ``a fence with the scoreboard full: FENCE_WHILE_FULL reads 0, expected 1``
+   * - ``status_clear``
+     - ``status clear step 7: bit 0 set but bit 7 clear, though the fence came
+       later``
+   * - ``status_read``
+     - ``status read sweep: 7 steps saw bit 0 alone, expected exactly 1``
+   * - ``resets``
+     - ``before the AXI reset: FENCE_WHILE_FULL reads 0, expected 1``
+   * - ``same_source``
+     - passes, as it must, since B1 keeps A0's own-source forwards
+
+Nine of the eleven A0 runs of the B1 bench also fail on A0, each on a forward
+from a write of another source, and ``fence`` and ``reset_axi`` pass there.
+Eight copies of the B1 RTL, each with one rule broken by hand, were each caught
+by the case that covers the rule: a clear that wins over a set
+(``status_clear``), a set without a full scoreboard, a set only when the fence
+leaves S, a parked fence not counted and the byte lane ignored (``status``), bit
+7 read one cycle late (``status_read``), no core reset of the bit
+(``resets``), and a cross-source hit sent to the load queue instead of held
+(``cross_source``). These copies are not kept.
+
+Not covered in B1:
+
+* The edge of a full scoreboard at a grant (an entry whose youngest write is
+  granted in the fence's cycle still counts) is not placed on an exact cycle.
+* The clear and read sweeps hold bit 7 to bit 0, not to absolute cycles, so a
+  fault shared by both bits would pass, as in A0's review case B7.
+* That bit 7 stays 0 while the core is in reset cannot be seen at the ports,
+  where every read in that time answers ``SLVERR`` with data 0.
+* Grants are stopped through the four-entry east buffer of *Specification*
+  (Pipeline, Egress). A deeper buffer would make the status cases fail, not
+  pass.
+* In random traffic the model only bounds bit 7 from above. A missed set is
+  caught only in the cases that state one.
+* A ``STATUS`` clear in flight at an AXI reset is not tried for bit 7.
+* Coverage, mutants and gate-level runs of the B1 bench are not run yet.

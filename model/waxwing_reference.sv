@@ -35,7 +35,8 @@ package waxwing_reference_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h5758_4F45;
 
-  class waxwing_reference;
+  // REVISION_B1 selects stepping B1: same-source forwards and FENCE_WHILE_FULL
+  class waxwing_reference #(bit REVISION_B1 = 0);
 
     int     errors;
     int     reported;
@@ -84,13 +85,24 @@ package waxwing_reference_pkg;
     bit [31:0] shadow_mask_lo;
     bit [31:0] shadow_mask_hi;
     bit [31:0] shadow_control;
-    bit [2:0]  status_must;
-    bit [2:0]  status_may;
-    longint    status_event_cycle [3];
+    bit [7:0]  status_must;
+    bit [7:0]  status_may;
+    longint    status_event_cycle [8];
     int        cross_forwards;
     bit        cross_uncertain;
     longint    last_cross_forward;
     longint    last_forward;
+
+    // Scoreboard occupancy, counted from acceptance to egress, is never below
+    // the real one. A fence is open from its acceptance until a later request
+    // has left and it can no longer be parked, and while one is open with the
+    // count at the entry number, FENCE_WHILE_FULL may be set.
+    int scoreboard_entries;
+    int block_writes [bit [47:0]];
+    int blocks_in_use;
+    int open_fences [$];
+    int last_departure;
+    bit full_fence [MAX_REQUESTS];
 
     // reset state
     bit     in_reset;
@@ -119,6 +131,8 @@ package waxwing_reference_pkg;
       end
       in_reset = 0;
       reset_fall = 0;
+      scoreboard_entries = 24;
+      last_departure = -1;
       clear_core_state();
     endfunction
 
@@ -162,9 +176,12 @@ package waxwing_reference_pkg;
       shadow_control = 0;
       status_must = 0;
       status_may = 0;
-      for (int b = 0; b < 3; b++) begin
+      for (int b = 0; b < 8; b++) begin
         status_event_cycle[b] = -1000;
       end
+      block_writes.delete();
+      blocks_in_use = 0;
+      open_fences.delete();
       cross_forwards = 0;
       cross_uncertain = 0;
       last_cross_forward = -1000;
@@ -254,6 +271,27 @@ package waxwing_reference_pkg;
           if (now - fence_activity[s] <= PARK_MARGIN) fence_activity[s] = now;
         end
       end
+      if (REVISION_B1) watch_fences();
+    endfunction
+
+    // fences that may still meet a full scoreboard in S
+    function void watch_fences();
+      for (int i = open_fences.size() - 1; i >= 0; i--) begin
+        int fence;
+        fence = open_fences[i];
+        if (last_departure > order[fence]
+            && (!maybe_parked[fence] || now - fence_activity[source_of(header[fence])] > PARK_MARGIN)) begin
+          open_fences.delete(i);
+        end
+      end
+      if (open_fences.size() > 0 && blocks_in_use >= scoreboard_entries) begin
+        status_may[7] = 1;
+        status_event_cycle[7] = now;
+      end
+    endfunction
+
+    function void expect_full_scoreboard(int id);
+      full_fence[id] = 1;
     endfunction
 
     function void expect_outcome(int id, int outcome);
@@ -289,18 +327,29 @@ package waxwing_reference_pkg;
         OP_WRITE: begin
           state[id] = ST_PENDING;
           writes_accepted[source]++;
+          if (!block_writes.exists(block_of(h))) begin
+            block_writes[block_of(h)] = 0;
+            blocks_in_use++;
+          end
+          block_writes[block_of(h)]++;
           destination_writes[destination_of(h)].push_back(id);
           block_requests[block_of(h)].push_back(id);
           pending_ids.push_back(id);
         end
         OP_LOAD: begin
           state[id] = ST_PENDING;
+          if (REVISION_B1 && expectation[id] == EXPECT_FORWARD) resolve_expectation(id);
           block_requests[block_of(h)].push_back(id);
           pending_ids.push_back(id);
         end
         OP_FENCE: begin
           state[id] = ST_RETIRED;
           fences++;
+          if (REVISION_B1) begin
+            open_fences.push_back(id);
+            if (full_fence[id]) status_event(7);
+            full_fence[id] = 0;
+          end
           if (acks_level[source] < writes_accepted[source]) begin
             fence_target[source] = writes_accepted[source];
             fence_activity[source] = now;
@@ -313,6 +362,25 @@ package waxwing_reference_pkg;
         end
       endcase
       prune_block(block_of(h));
+    endfunction
+
+    // In B1 a load expected to forward from a write of another source waits
+    // for that write's grant and leaves on egress instead.
+    function void resolve_expectation(int id);
+      int youngest;
+      youngest = -1;
+      block_ids = block_requests[block_of(header[id])];
+      foreach (block_ids[i]) begin
+        int other;
+        other = block_ids[i];
+        if (opcode_of(header[other]) != OP_WRITE || state[other] != ST_PENDING) continue;
+        if (youngest < 0 || order[other] > order[youngest]) youngest = other;
+      end
+      if (youngest >= 0 && source_of(header[youngest]) != source_of(header[id])) expectation[id] = EXPECT_EGRESS;
+    endfunction
+
+    function void note_departure(int id);
+      if (order[id] > last_departure) last_departure = order[id];
     endfunction
 
     // Completed requests far in the past cannot take part in any later check.
@@ -403,6 +471,13 @@ package waxwing_reference_pkg;
               break;
             end
           end
+          if (block_writes.exists(key)) begin
+            block_writes[key]--;
+            if (block_writes[key] == 0) begin
+              block_writes.delete(key);
+              blocks_in_use--;
+            end
+          end
           egress_writes++;
         end
         OP_LOAD: begin
@@ -428,6 +503,7 @@ package waxwing_reference_pkg;
       endcase
       state[id] = ST_EGRESSED;
       out_cycle[id] = now;
+      note_departure(id);
       remove_pending(id);
     endfunction
 
@@ -435,9 +511,11 @@ package waxwing_reference_pkg;
     function void response(bit [95:0] h, bit [511:0] d);
       int id;
       int source_write;
+      int other_source_write;
       bit [47:0] key;
       string candidates;
       if (!check_transfer("response", h, id)) return;
+      note_departure(id);
       if (opcode_of(header[id]) != OP_LOAD) begin
         fail($sformatf("response: id %0d is not a load", id));
         state[id] = ST_FORWARDED;
@@ -447,6 +525,7 @@ package waxwing_reference_pkg;
       if (expectation[id] == EXPECT_EGRESS) fail($sformatf("response: load %0d must not be forwarded", id));
       key = block_of(header[id]);
       source_write = -1;
+      other_source_write = -1;
       candidates = "";
       block_ids = block_requests[key];
       foreach (block_ids[i]) begin
@@ -466,9 +545,15 @@ package waxwing_reference_pkg;
         end
         if (!youngest) continue;
         candidates = {candidates, $sformatf(" %0d", write_id)};
-        if (covers(write_id, id) && payload[write_id] == d) source_write = write_id;
+        if (covers(write_id, id) && payload[write_id] == d) begin
+          if (REVISION_B1 && source_of(header[write_id]) != source_of(header[id])) other_source_write = write_id;
+          else source_write = write_id;
+        end
       end
-      if (source_write < 0) begin
+      if (source_write < 0 && other_source_write >= 0) begin
+        fail($sformatf("response: load %0d of source %0d forwarded from write %0d of source %0d, which B1 does not allow",
+                       id, source_of(header[id]), other_source_write, source_of(header[other_source_write])));
+      end else if (source_write < 0) begin
         fail($sformatf("response: load %0d (mask %h) forwarded data that is not that of a covering youngest earlier pending write (candidates:%s)",
                        id, mask_of(header[id]), candidates));
       end else begin
@@ -533,7 +618,7 @@ package waxwing_reference_pkg;
       mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
       case (address)
         12'h004: begin
-          for (int b = 0; b < 3; b++) begin
+          for (int b = 0; b < 8; b++) begin
             if (wdata[b] && mask[b]) begin
               status_must[b] = 0;
               if (status_event_cycle[b] < start - EVENT_LATENCY) status_may[b] = 0;
@@ -603,13 +688,14 @@ package waxwing_reference_pkg;
       case (address)
         12'h000: return ID_VALUE;
         12'h004: begin
-          for (int b = 0; b < 3; b++) begin
+          for (int b = 0; b < 8; b++) begin
             if (status_may[b] && !status_must[b]) loose[b] = 1;
             if (status_must[b] && (now - status_event_cycle[b] < EVENT_LATENCY)) loose[b] = 1;
           end
-          return {29'h0, status_must};
+          return {24'h0, status_must};
         end
         12'h008: begin
+          if (REVISION_B1) return 0;
           if (!quiet || cross_uncertain) loose = 32'h0000_FFFF;
           return cross_forwards;
         end
