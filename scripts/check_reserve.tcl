@@ -37,7 +37,8 @@ if {$routed} {
 }
 puts "check_reserve: [file tail $::env(DATABASE)], clocks [expr {$tree ? "propagated" : "ideal"}], parasitics $parasitics"
 
-set reserve_ps 150
+# B1 spends the reserve, so its check passes RESERVE_PS=0 and reads how much of it was used.
+set reserve_ps [expr {[info exists ::env(RESERVE_PS)] ? $::env(RESERVE_PS) : 150}]
 set failures 0
 foreach name {hold_s forward_s} {
   set nets [get_nets -hierarchical *$name]
