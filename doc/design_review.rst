@@ -29,7 +29,10 @@ ECO the full sign-off in both modes gave SIGNOFF PASS (L5E,
 ``runs/l5_route.rst``). L6 ran ``make signoff`` from a clean checkout with
 setup repair no longer swapping pins. Its route as it stands (L6N) missed hold
 by 4.8 ps in func and 3.5 ps in shift at FF; after the ECO and its reroute the
-same make ended with SIGNOFF PASS (L6, ``runs/l6_signoff.rst``).
+same make ended with SIGNOFF PASS (L6, ``runs/l6_signoff.rst``). L7 ran the
+closing flow, which repeats exactly and whose ECO times as sign-off does, and
+ended with SIGNOFF FAIL on one port register's clock at SS, listed in
+``signoff/pending`` (``runs/l7_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +106,7 @@ same make ended with SIGNOFF PASS (L6, ``runs/l6_signoff.rst``).
        85.4 ps ahead at FF (L2E, check passed), 69.9 to 83.5 ps on L5's
        route (L5E, check passed, sign-off hold met at every macro pin), and
        69.4 to 81.0 ps on L6's route (L6, check passed, sign-off hold met
-       at every macro pin). An
+       at every macro pin), 70.8 to 81.8 ps on L7's (L7, same). An
        earlier reading of 34.9 to 75.7 ps came from a check that had no wire
        parasitics
    * - A6
@@ -186,7 +189,11 @@ same make ended with SIGNOFF PASS (L6, ``runs/l6_signoff.rst``).
      - all seven nets single-driver on the L2 netlist and placement (in CI);
        reserve met on the routed L2 database (150.7 ps through ``hold_s``
        and 159.3 ps through ``forward_s``, L2E; 178.4 ps through both on
-       L5's route, L5E; 172.4 ps on L6's, L6); B1 not yet run
+       L5's route, L5E; 172.4 ps on L6's, L6; 174.0 and 190.3 ps on L7's,
+       L7). B1: bench on the patched RTL passes and its cases fail on A0
+       (``make bench-b1``, ``make bench-b1-negative``, in CI); the ECO script
+       used 1 and 13 of 30 cells on L7's database, and its route and
+       sign-off are in ``runs/b1_eco.rst`` as far as they went
    * - B6
      - A synchronous-reset ready flop is still 1 at the edge that resets the
        logic behind it, and the AXI readies follow the core reset late, so a

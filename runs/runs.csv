@@ -36,3 +36,5 @@ L6 ECO route first try (stopped with DRT-1231 in its third pass),L6E1,eco,,,,,13
 L6 sign-off of the route as it stands (make signoff ECO=0 at b460847 on a copy of L6's build folder; 3 threads),L6N,sign-off,0.021228,0.000,-0.004795,0,0,10844,,64.5
 L6 ECO route second try (the stopped flop's nets freed; clean after seven passes; 12 threads),L6E2,eco,,,,,0,,,
 L6 sign-off after the ECO (make signoff THREADS=12 from a clean checkout of b460847; SIGNOFF PASS),L6,sign-off,0.021566,0.000,0.002455,0,0,10845,,64.5
+L7 detailed route (make route THREADS=12 from a clean checkout of 6f5eb5f; clean after seven passes),L7R,detailed route,,,,,0,,,
+L7 sign-off (make signoff THREADS=12 going on at a0f191d from L7R's stage stamps; SIGNOFF FAIL on clk port skew at SS),L7,sign-off,0.012546,0.000,0.004401,0,0,10821,60689,64.9

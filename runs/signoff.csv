@@ -2,16 +2,16 @@ name,figure,value
 waxwing,bench_cycles,8224
 waxwing,bench_forward_latency_cycles,6
 waxwing,bench_throughput_gbps,54.42
-waxwing,cell_area_um2,10844.8
+waxwing,cell_area_um2,10821.2
 waxwing,core_area_um2,21161.3
 waxwing,die_area_um2,21808.8
 waxwing,excepted_endpoints,5744
 waxwing,exceptions,8
-waxwing,hold_slack_ns,0.002455
+waxwing,hold_slack_ns,0.004401
 waxwing,max_delays_ns,4.6
 waxwing,period_ns,1.176
-waxwing,power_mw,65.9682
-waxwing,setup_slack_ns,0.021566
+waxwing,power_mw,65.9921
+waxwing,setup_slack_ns,0.012546
 waxwing,synth_cells,49498
 waxwing,timed_endpoints,68100
-waxwing,wire_length_um,537373
+waxwing,wire_length_um,540768

@@ -10,69 +10,66 @@ spare cells. Revision A0 is built here; B1 is a later metal-only respin.
 
 ## Status
 
-**SIGNOFF PASS** in func and shift, with 28 checks passed and 6 not
-applicable, from one `make signoff THREADS=12` in a clean checkout of commit
-`b460847` with an empty build folder (run L6, `runs/l6_signoff.rst`). That
-make ran every stage from synthesis through a clean detailed route, the
-timing ECO and its route, the final database and GDS, our own checks (all
-pass, and every negative target fails as it must) and the full `signoff run
---record`, and exited with 0 after 4 h 42 min. `signoff/pending` is empty.
+**SIGNOFF FAIL on one item** for the closing flow: run L7
+(`runs/l7_signoff.rst`) passed 27 of 28 checks in func and shift, and failed
+`clocks` on the `clk` port skew at SS, where one west-input register of the
+first skid slot (`u_ingress.gen_skid[0].data[310]`) is clocked 68.8 ps before
+the `clk` mean against a limit of 58.8 ps. The item stands in
+`signoff/pending` with its cause. Our own clock check fails on the same
+register at SS (73.4 ps against its own mean) and passes at FF. Every other own
+check passes and every negative target fails as it must.
 
-The final commit is not yet signed off by the project's rule. A CI trial of
-the next commit on 8 threads found the respin reserve at placement 1.7 ps
-short (148.3 of 150 ps), so commit `3423a5b` gives the setup repair at
-detailed placement a 10 ps margin. Placement and every later stage now differ
-from L6's, and a `make signoff` of the final commit has not run. Other
-commits after `b460847` change only documents, run records and
-`runs/signoff.csv`, which L6 wrote.
+L7 is one `make signoff THREADS=12` from a clean checkout on an empty build
+folder. It built synthesis through the clean detailed route at commit
+`6f5eb5f`, and went on from the stage stamps at commit `a0f191d`, which
+changes only the ECO's timing sessions and adds checks and reports. No stage
+before the ECO ran again. Later commits add revision B1's files, the
+reference model's B1 parameter (the A0 runs print the same logs), documents
+and records, and change no file that an A0 stage reads. `make ci` passed on
+a clean clone of `5428c21` with an empty HOME (4 threads).
 
-The ECO closed 15 hold misses at FF (-4.8 ps in func, -3.5 ps in shift, run
-L6N: the same route signed off as it stood) with two Vt swaps and 12 hold
-buffers. Its route needed two tries and about an hour each: the router held
-at some 1,330 spacing markers on M1 and M2 for three passes and cleared them
-in the fourth. An earlier flow (commit `a71fc66`) had reached SIGNOFF PASS on
-run L5E, in one build folder in steps (`runs/l5_route.rst`). That flow let
-the resizer swap pins, which moved an input onto a dont_touch respin net and
-stopped the project's CI on `df84897` (ODB-0373); setup repair now runs
-without pin swaps.
+The previous closing run, L6 at commit `b460847`, ended in SIGNOFF PASS
+(`runs/l6_signoff.rst`). Since then the flow repeats exactly: the south-edge
+AXI pins had been ordered by object handle, so every build placed them
+differently, and two clones now give equal databases through the global
+route, on 3, 4 and 12 threads (`runs/d1_repeat.rst`). The ECO's timing now
+equals sign-off's at every corner in both modes (`runs/t1_eco_timing.rst`),
+and its hold margins (4.5 ps in shift, 3.0 ps in func) left +4.4 ps at FF in
+sign-off after the reroute.
 
 The RTL is frozen at commit `4a1d877` (`runs/rtl_freeze.rst`):
-`SCOREBOARD_ENTRIES` = 24, 49,508 synthesized cells, 10,939.6 um2 in Yosys,
-and a core of 117.5 x 180.1 um (die 119.7 x 182.3 um) at 52% starting
-utilization. CI (`make ci`) runs the testbench with coverage and mutants and
-the flow through placement.
+`SCOREBOARD_ENTRIES` = 24, 49,498 synthesized cells and a die of 119.664 x
+182.250 um (21,808.8 um2, within the specification's 21,800 to 21,810 um2).
+Figures below come from L7 unless a row says otherwise, and
+`runs/signoff.csv` holds the record that its `signoff run --record` wrote.
 
-Figures below come from L6 (commit `b460847`) unless a row says otherwise,
-and `runs/signoff.csv` holds the record that its `signoff run --record`
-wrote.
-
-![Routed layout, run L6](runs/l6_final.png)
+![Units of the routed layout, run L7](runs/l7_units.png)
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | sign-off setup WNS +0.022 ns in func at SS | L6 |
-| Hold | 10 ps uncertainty, FF | met in both modes at every corner, worst +2.5 ps at FF in each mode | L6 |
-| AXI4-Lite clock | 2.352 ns, divided from `clk` | `axi_clk` registers 18.0 ps behind `clk`'s at SS and 7.6 ps at FF, extracted (our own script) | L6 |
-| Scan shift | 10 ns | 16 chains shift correctly in simulation on the final netlist; sign-off timing met in shift | L6 |
-| Port registers | within 5% or 30 ps of the mean clock arrival | within 25.2 ps at SS and 18.0 ps at FF of their clock's mean, extracted (our own script); sign-off port skew 23.6 ps at SS against 58.8 | L6 |
+| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | sign-off setup WNS +12.5 ps in func at SS | L7 |
+| Hold | 10 ps uncertainty, FF | met in both modes at every corner, worst +4.4 ps at FF in each mode | L7 |
+| AXI4-Lite clock | 2.352 ns, divided from `clk` | `axi_clk` registers 23.6 ps behind `clk`'s at SS and 8.4 ps at FF, extracted (our own script) | L7 |
+| Scan shift | 10 ns | 16 chains shift correctly in simulation on the final netlist; sign-off timing met in shift | L7 |
+| Port registers | within 5% or 30 ps of the mean clock arrival | **missed at SS**: sign-off port skew 68.8 ps for `clk` against 58.8 (one register of 2,510), 47.8 ps at TT and 35.5 ps at FF; `axi_clk` 4.3 ps | L7 |
 | Throughput | at least 54.0 GB/s | 54.42 GB/s | bench `+test=workload` |
 | Forward latency | at most 7 cycles | 6 cycles | bench `+test=forward` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `make ci` |
-| SLVT share | at most 35% of cells | 9.1% of 60,830 cells | L6 |
-| Starting utilization | 52% | 52.0% (core 117.5 x 180.1 um) | L2 |
-| Spare cells | at least 2% of cell area, within 25 um | 2.26% in 77 groups, worst 18.0 um | L6 |
-| Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, no M1 to M3 wire, blockages in place | L6, and `make check-floorplan` in CI |
-| Signal layers | M1 to M7 | routed on M2 to M7, no router marker, open or short in sign-off; DRC clean | L6 |
-| Static IR drop | at most 3%, each macro at 2 mW or more | 1.32% on VDD and 1.78% on VSS (12.5 mV), with each macro at Liberty's 4.7 mW and 65.97 mW in all (an estimate: the macros have typical-only views) | L6 |
-| Instances | about 50,000 | 57,313 placed at 24 entries, the smallest allowed size | L2 |
-| B1 slack reserve | 150 ps through the respin nets | 172.4 ps through `hold_s` and `forward_s`, extracted at SS (our own script) | L6 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | L7 |
+| SLVT share | at most 35% of cells | 9.2% of 60,689 cells (our own check) | L7 |
+| Die area | 21,800 to 21,810 um2 | 21,808.8 um2 | L7 |
+| Spare cells | at least 2% of cell area, within 25 um | 2.26% in 77 groups, worst 17.8 um | L7 |
+| Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | no cells, no rows, no M1 to M3 wire, blockages in place | L7, and `make check-floorplan` in CI |
+| Signal layers | M1 to M7 | routed on M2 to M7, no router marker, open or short in sign-off; DRC clean | L7 |
+| Static IR drop | at most 3%, each macro at 2 mW or more | 1.32% on VDD and 1.78% on VSS (12.5 mV), with each macro at Liberty's 4.7 mW and 65.99 mW in all (an estimate: the macros have typical-only views) | L7 |
+| Instances | about 50,000 | 60,689 placed cells at 24 entries, the smallest allowed size | L7 |
+| B1 slack reserve | 150 ps through the respin nets | 174.0 ps through `hold_s`, 190.3 ps through `forward_s`, extracted at SS (our own script) | L7 |
 
 ## Closed and open
 
 Closed:
 
-- Specification in `doc/`, with the design review table and the protocol
-  models' findings.
+- Specification in `doc/`, with the design review table, the protocol
+  models' findings and the timing plan brought up to the routed runs.
 - RTL of every unit at full size, frozen, with `SCOREBOARD_ENTRIES` = 24 chosen
   by trial synthesis (`runs/synthesis.rst`, `runs/rtl_freeze.rst`).
 - The self-checking testbench of eleven runs. In `signoff`, design passes 14 of
@@ -80,49 +77,60 @@ Closed:
   and 19 of 20 in control logic.
 - Two Murphi models (`make model`): every fixed configuration passes and every
   kept counterexample fails as expected.
-- Constraints by mode and our own flow from synthesis to GDS, with a timing
-  ECO stage that repairs the routed database in shift and func and reroutes
-  only what changed.
+- Constraints by mode and our own flow from synthesis to GDS, which repeats
+  exactly from a clean checkout through the global route (D1), with a timing
+  ECO whose timing equals sign-off's (T1).
 - A routed A0 database and GDS from one `make signoff` of a clean checkout,
-  and the full sign-off run in both modes: SIGNOFF PASS on run L6 (commit
-  `b460847`), after runs L2, L2E, L5N and L6N whose misses were listed in
-  `signoff/pending`, now empty.
-- Setup, hold, slew, load and fanout on the routed database at every corner
-  and in both modes (L6), after repair at global route with margins for what
-  the detailed route costs, and a timing ECO that prefers Vt swaps and
-  reroutes only what it changed.
-- Static IR drop: 1.32% on VDD and 1.78% on VSS with M7 straps over the
-  register files. Liberty gives each register file 4.7 mW, above the 2 mW
-  required, so nothing is added.
+  SIGNOFF PASS at `b460847` (L6), and SIGNOFF FAIL on one port register at
+  the closing flow (L7).
+- Static IR drop, slew, load and fanout, DRC, LVS, equivalence and gate-level
+  simulation on the routed database (L7).
 - Our own checks on the final database, each with a negative target that
-  must fail: keep-out and floorplan, clock balance and port registers, CI
-  constraints in both modes, four-state reset simulation, scan shift
-  simulation and the 150 ps respin reserve. All pass on L6.
-- Detailed routing time: 1 h 28 min on 12 threads in L5 and L6, against
-  4 h 12 min on 8 in L2.
+  must fail: keep-out and floorplan, clock balance and port registers (now
+  traced through any buffer chain), CI constraints in both modes, four-state
+  reset simulation, scan shift simulation, the 150 ps respin reserve and the
+  instance match for B1.
+- Path and hold-buffer reports of the final database (`make report-paths`,
+  `make report-hold-buffers`) and a picture coloured by unit (`make
+  pictures`), all in `make signoff`.
+- Hand-off views: `make views` writes the GDS, LEF abstract, netlist, SPEF,
+  Liberty at SS, TT and FF (one corner a session, from an SDC without port
+  driving cells), both modes' SDCs, the scan chains and the pin map, for A0
+  or B1 (`VIEWS_SOURCE`, `VIEWS_REVISION`); built and checked on L6's
+  database. Integration notes in `doc/integration.rst`.
+- Revision B1 in RTL and bench: the two changes settled in the specification
+  and `doc/interface.rst`, `eco/b1/rtl.patch` and `eco/b1/tb.patch`, which
+  make applies to copies under `build/`. `make bench-b1` passes design 14 of
+  14 and bench 16 of 16 on the patched RTL, and each B1 case fails on A0 with
+  its own error (`make bench-b1-negative`); both run in `make ci`.
+- The B1 ECO script (`flow/b1_eco.tcl`): spare groups and kept nets found by
+  query, 1 cell for the own-source forward and 12 gates with a spare flop for
+  `FENCE_WHILE_FULL` (limit 30 each), no instance added, moved or resized.
 
 Open:
 
-- One `make signoff` from a clean checkout of the final commit, whose
-  placement repair keeps a 10 ps margin that L6's did not (about 4 h 45 min
-  on 12 threads).
-- The flow through placement does not repeat exactly at a fixed thread
-  count: CI trials of the same flow files read the placement reserve at
-  152.6 and 158.1 ps on 3 threads, and at 182.3 and 162.7 ps on 8 threads
-  with the 10 ps margin. The cause is not found.
-- The ECO's route takes about an hour whatever the change: the router holds
-  at some 1,330 spacing markers on M1 and M2 for three passes (1,314 with 14
-  nets to route in L5, 1,330 with 55 in L6) and clears them only when it may
-  rip up old wires. Why it finds them on a routed database is not yet known,
-  and it stopped once with DRT-1231 on a write-buffer link flop, which the
-  retry got past (`runs/l6_signoff.rst`).
-- The ECO's own timing reads AXI-input paths in shift about 2 ps kinder than
-  the sign-off (L5 and L6), so its 2 ps shift hold margin is thin.
-- Our clock check finds port registers only within three cells of a port;
-  hold buffers on AXI inputs took seven out of its set on L6
-  (`runs/l6_signoff.rst`).
-- One surviving mutant and the bench weaknesses in `doc/verification.rst`.
-- The B1 respin.
+- The `clk` port skew at SS on L7 (`signoff/pending`): the gated branch of the
+  first ingress skid slot comes 68.8 ps early. It needs a delay cell on that
+  branch or a later leaf for its registers, by ECO, and another `make signoff`.
+- The ECO's route takes about an hour whatever the change. An unchanged
+  routed database shows the same 1,329 spacing markers in the router's first
+  pass, so they come with reading the route back, not with the edit
+  (`runs/e1_eco_route.rst`); their cause in the router is not found. The
+  ECO route also stopped with DRT-1231 twice in L7 and needed all three of
+  the Makefile's tries. Holding the untouched nets as fixed or special
+  wires was not tried.
+- `clk` and `axi_clk` are balanced for the SDC's BUFx4 driving cells on both
+  pins. With ideal edges at the pins, hold from `clk` to `axi_clk` misses by
+  up to 11.1 ps (L6 views), so the chip must bring `axi_clk` 11.1 to 30.0 ps
+  before `clk` (`doc/integration.rst`).
+- `u_order_control` is placed east of the macro columns, where the
+  specification's floorplan puts fence control west of them.
+- Revision B1's route, final database, sign-off and own checks: the B1 ECO
+  ran on L7's database, and its route and sign-off are recorded in
+  `runs/b1_eco.rst` as far as they went.
+- Release 1.0 (`make signoff` of A0 and B1 together, and `--release`).
+- One surviving mutant (104) and the bench weaknesses in
+  `doc/verification.rst`, B1's among them.
 
 ## Using it
 
@@ -132,7 +140,7 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants in `signoff`, then synthesis through placement with the floorplan, respin-net and reserve checks and `signoff run --early` |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants in `signoff`, the B1 bench, then synthesis through placement with the floorplan, respin-net and reserve checks and `signoff run --early` |
 | `make bench` | lock, design and testbench only |
 | `make place` | synthesis, floorplan, scan, power grid, placement, spares |
 | `make model` | both protocol models and their counterexample variants |
@@ -140,5 +148,9 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 | `make check-reserve` | our own check of the 150 ps respin reserve, with a `-negative` target that must fail |
 | `make route`, `make eco`, `make gds` | detailed route, the timing ECO on the routed database, and the final database with its GDS; with `ECO=0` the final stage takes the route as it stands |
 | `make signoff` | the whole flow to GDS, our own checks on the final database, and the full sign-off run |
+| `make views` | the hand-off views of A0's final database into `build/waxwing/views/a0` (B1: `VIEWS_SOURCE=build/waxwing/b1/final VIEWS_REVISION=b1`) |
+| `make bench-b1`, `make bench-b1-negative` | the B1 bench on the patched RTL, and its B1 cases on A0, which must fail |
+| `make b1-final`, `make check-b1` | the B1 metal-only ECO on A0's final database, its route, final database and GDS, and our own checks on it with the instance match |
+| `signoff run signoff/waxwing_b1.toml` | B1's sign-off, with the `[frozen]` table on A0's final database |
 
 `build/` holds every result and is never committed.
