@@ -159,8 +159,10 @@ The miss
 
 ``u_ingress.gen_skid[0].data[310]`` is a west-input register of the first
 skid slot. Its clock comes through the slot's clock gate
-``u_ingress.gen_skid[0].u_gate``, and at SS it arrives at 309.2 ps against a
-mean of 378.0 ps over all ``clk`` registers. The same branch sets the worst
+``u_ingress.gen_skid[0].u_gate`` and the gate's own small tree (leaf net
+``clknet_2_3__leaf_u_ingress.gen_skid[0].gated_clk``, 12 loads on one
+``BUFx12``), and at SS it arrives at 309.2 ps against a mean of 378.0 ps over
+all ``clk`` registers. The same branch sets the worst
 setup path (``req_valid`` into that gate's enable, +12.5 ps), and its pin
 slew of 57.7 ps at TT is the block's worst. It was already 70.3 ps early on
 the clock-tree database (``check-clock-trace-negative`` prints it), so it
