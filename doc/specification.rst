@@ -735,7 +735,11 @@ Timing is signed off on the routed and extracted database. L6
 entries, measured +21.6 ps of setup in ``func`` at SS and +2.5 ps of hold at
 FF in both ``func`` and ``shift``, after the flow's timing ECO. It kept
 172.4 ps of setup slack through ``hold_s`` and ``forward_s``, so the 150 ps
-respin reserve is met, and SLVT was 9.1% of 60,830 cells. The placement runs
+respin reserve is met, and SLVT was 9.1% of 60,830 cells. L7
+(``runs/l7_signoff.rst``), the same make on the closing flow, measured +12.5 ps
+of setup and +4.4 ps of hold, kept 174.0 ps through ``hold_s``, and missed the
+``clk`` port skew at SS on one register of the first skid slot, whose gated
+branch came 68.8 ps early. The placement runs
 before it (P2 at 32 entries, with ideal clocks) had missed the reserve through
 ``hold_s`` (118.9 ps), and the three AXI readies had failed by 55 ps through
 the core reset, which the ``axi_clk`` copy described under Resets removed.
