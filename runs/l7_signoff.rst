@@ -172,6 +172,14 @@ A delay cell on that branch or a move of the slot's registers to a later
 leaf needs another ECO and a route of an hour, which the session did not
 hold. The item stands in ``signoff/pending``.
 
+A trial on L7's final database, not routed and not kept, put one
+``HB1xp67`` at the gate's output with ``insert_buffer`` and timed it at SS on
+L7's extraction, with placement estimates for the two new nets. The register
+moved from 331.0 to 417.5 ps, within the limit of the mean, setup stayed at
++12.0 ps, and hold at SS fell to -5.9 ps on the short paths into the slot,
+which the ECO's hold repair would then have to mend. A smaller delay, or the
+same cell with that repair, is the fix for the next run.
+
 Own checks
 ----------
 
