@@ -175,7 +175,8 @@ hold. The item stands in ``signoff/pending``.
 A trial on L7's final database, not routed and not kept, put one
 ``HB1xp67`` at the gate's output with ``insert_buffer`` and timed it at SS on
 L7's extraction, with placement estimates for the two new nets. The register
-moved from 331.0 to 417.5 ps, within the limit of the mean, setup stayed at
+moved from 331.0 to 417.5 ps in this late-arrival reading (sign-off puts it at 309.2 ps
+before the change), within the limit of the mean, setup stayed at
 +12.0 ps, and hold at SS fell to -5.9 ps on the short paths into the slot,
 which the ECO's hold repair would then have to mend. A smaller delay, or the
 same cell with that repair, is the fix for the next run.
