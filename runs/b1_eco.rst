@@ -40,5 +40,68 @@ chain 7. The edit took under a minute.
 Route
 -----
 
-The route of the 28 changed nets ran as the A0 ECO's does, and met the same
-markers from reading the route back (``runs/e1_eco_route.rst``).
+The route of the 28 changed nets ran as the A0 ECO's does, on 8 threads
+beside L7's sign-off run. It met markers from reading the route back, as E1
+found (``runs/e1_eco_route.rst``), fewer than A0's ECO met, and cleared them
+in the fourth and fifth passes, in one try:
+
+.. code-block:: text
+
+   Number of violations: 878, 769, 768, 2, 0
+   [INFO DRT-0267] cpu time = 07:22:04, elapsed time = 01:00:36, memory = 21364.82 (MB), peak = 23973.02 (MB)
+
+The final database and GDS then took 9 s each, with no filler added.
+
+Sign-off of B1
+--------------
+
+``signoff run signoff/waxwing_b1.toml -j 12`` on B1's final database:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.091051 ns (at least 0), u_ingress.s_header_q[33]$_DFF_P_/QN to u_ingress.u_d_gate.gate/ENA; 48 of 32786 endpoints miss, by 1.997 ns in all
+   FAIL  frozen       5 of 18 items passed
+
+``equiv`` proves the ECO'd netlist equal to the synthesized B1 RTL, with the
+spare flop matched to ``u_axi_regs.fence_while_full``, and ``rtl`` compares
+it with the patched RTL. The B1 bench passes on the patched RTL in the same
+run.
+
+The ``frozen`` failures came from the configuration, not from the layout: its
+``layers`` list named M1 to M7, which the metal-only change is meant to alter.
+It now names the power layers above them (V7, M8, V8, M9), and ``--only
+frozen`` with that list passed 9 of 9 items on the same database (placement,
+base layers, pins, outline, clock tree and the four layers kept).
+
+The setup miss is real. The new AND of the own-source forward took
+``spare_2_4``, whose cells lie far from ``u_scoreboard``'s kept nets, and the
+path from the S-stage header through that AND into ``hold_s`` and the D-stage
+clock-gate enable lost 265 ps against A0's 174.0 ps through ``hold_s``. Our
+reserve check reads the same (-91.1 ps through ``hold_s``, +148.7 ps through
+``forward_s``). The spare choice weighs distance to the nets, not the routed
+delay of the path, so a group nearer ``u_scoreboard`` (or the second AO22
+of a nearer group) is the next thing to try. The port-skew miss of L7 is
+inherited unchanged. Both stand in ``signoff/pending``.
+
+Own checks (``make check-b1``)
+------------------------------
+
+* ``check-b1-layout``: pass (no cell or M1 to M3 wire in the keep-out, SLVT
+  9.2%, spares 2.26%).
+* ``check-b1-clock``: fails at SS on the same register as A0 (73.5 ps off).
+* ``check-b1-scan``: pass, 16 chains shifted, 18,997 bits compared, with the
+  spare flop on chain 7.
+* ``check-b1-xcheck``: pass.
+* ``check-b1-reserve``: fails, -91.1 ps through ``hold_s`` (B1 used all of
+  A0's 174.0 ps and 91.1 ps more), +148.7 ps through ``forward_s`` (41.6 ps
+  used).
+* ``check-instances``: pass, every instance's name, master, location and
+  orientation equal to A0's, and its negative
+  target fails as it must.

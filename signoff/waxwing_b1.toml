@@ -9,11 +9,12 @@ synth = "build/waxwing/b1/synth/1_synth.v"
 odb = "build/waxwing/b1/final/6_final.odb"
 gds = "build/waxwing/b1/final/6_final.gds"
 
-# B1 is a metal-only change of the routed A0 database, so only wires and vias on the signal layers may differ.
+# B1 is a metal-only change of the routed A0 database: base layers and placement are kept, the signal layers
+# M1 to M7 and their vias may change, and the power straps above them may not.
 [frozen]
 start = "build/waxwing/final/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
