@@ -192,8 +192,9 @@ ended with SIGNOFF FAIL on one port register's clock at SS, listed in
        L5's route, L5E; 172.4 ps on L6's, L6; 174.0 and 190.3 ps on L7's,
        L7). B1: bench on the patched RTL passes and its cases fail on A0
        (``make bench-b1``, ``make bench-b1-negative``, in CI); the ECO script
-       used 1 and 13 of 30 cells on L7's database, and its route and
-       sign-off are in ``runs/b1_eco.rst`` as far as they went
+       used 1 and 13 of 30 cells on L7's database, equiv and the instance
+       match pass, and setup through ``hold_s`` misses by 91.1 ps at SS
+       (B1E, ``runs/b1_eco.rst``, listed in ``signoff/pending``)
    * - B6
      - A synchronous-reset ready flop is still 1 at the edge that resets the
        logic behind it, and the AXI readies follow the core reset late, so a

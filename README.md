@@ -125,9 +125,13 @@ Open:
   before `clk` (`doc/integration.rst`).
 - `u_order_control` is placed east of the macro columns, where the
   specification's floorplan puts fence control west of them.
-- Revision B1's route, final database, sign-off and own checks: the B1 ECO
-  ran on L7's database, and its route and sign-off are recorded in
-  `runs/b1_eco.rst` as far as they went.
+- Revision B1's timing: the metal-only ECO ran on L7's database (run B1E,
+  `runs/b1_eco.rst`), routed its 28 nets clean in one try (61 min), kept every
+  instance as in A0, and passed equivalence with the patched RTL, `rtl`, the
+  B1 bench, LVS, routing and (with the corrected layer list) `frozen`. It
+  misses setup by 91.1 ps at SS through the new AND into `hold_s`, whose
+  spare group lies too far from the scoreboard, and inherits L7's port-skew
+  miss. Both stand in `signoff/pending`.
 - Release 1.0 (`make signoff` of A0 and B1 together, and `--release`).
 - One surviving mutant (104) and the bench weaknesses in
   `doc/verification.rst`, B1's among them.
