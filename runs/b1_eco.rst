@@ -69,6 +69,20 @@ Sign-off of B1
            fail setup/func/SS: -0.091051 ns (at least 0), u_ingress.s_header_q[33]$_DFF_P_/QN to u_ingress.u_d_gate.gate/ENA; 48 of 32786 endpoints miss, by 1.997 ns in all
    FAIL  frozen       5 of 18 items passed
 
+The run went on to gate-level simulation (24 of 24), DRC, IR, power, mutants
+and the constraints checks, all passing, and ended::
+
+   FAIL  clocks       15 of 16 items passed, 917 s
+           fail port_skew/func/SS/clk: 0.068913 ns (at most 0.0588), u_ingress.gen_skid[0].data[310]$_DFF_P_/CLK at 0.3089, mean 0.3778; 1 of 2510 port registers over
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for waxwing_b1: run once with --record, and commit it
+   SIGNOFF FAIL waxwing_b1 (not signed off): 26 passed; failed: frozen, slack, clocks, record; not applicable: antenna, rebuilt, levels, faults
+
+The goals ``cells_added``, ``cells_moved`` and ``cells_resized`` at 0 pass.
+Hold was +4.5 ps at FF. The record fails because this trial ran without
+``--record``, so that A0's rows in ``runs/signoff.csv`` stay L7's.
+
 ``equiv`` proves the ECO'd netlist equal to the synthesized B1 RTL, with the
 spare flop matched to ``u_axi_regs.fence_while_full``, and ``rtl`` compares
 it with the patched RTL. The B1 bench passes on the patched RTL in the same
