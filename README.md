@@ -25,7 +25,9 @@ folder. It built synthesis through the clean detailed route at commit
 changes only the ECO's timing sessions and adds checks and reports. No stage
 before the ECO ran again. Later commits add revision B1's files, the
 reference model's B1 parameter (the A0 runs print the same logs), documents
-and records, and change no file that an A0 stage reads. `make ci` passed on
+and records, and change no file that an A0 stage reads, apart from
+`scripts/check_reserve.tcl`, which gained a `RESERVE_PS` setting whose
+default keeps A0's 150 ps. `make ci` passed on
 a clean clone of `5428c21` with an empty HOME (4 threads).
 
 The previous closing run, L6 at commit `b460847`, ended in SIGNOFF PASS
