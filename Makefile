@@ -168,7 +168,7 @@ $(BUILD)/5_3_eco_unrouted.odb: $(BUILD)/5_3_eco_shift.odb
 # A route that stops with DRT-1231 exits with 3, and the next try frees the stopped cell's nets.
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
 	cp $< $(BUILD)/5_3_eco_route_in.odb
-	@cell=; for try in 1 2 3; do \
+	@cell=; for try in 1 2 3 4 5; do \
 	  start=$$(date +%s); \
 	  ECO_FREE_CELL="$$cell" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/eco_route_$$try.log 2>&1; status=$$?; \
 	  echo "eco_route_$$try $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \

@@ -10,6 +10,7 @@ set mode $::env(ECO_MODE)
 set corners [expr {$mode eq "swap" ? {fast} : {slow fast}}]
 source flow/setup.tcl
 source flow/targets.tcl
+source flow/port_registers.tcl
 
 read_db $build/[dict get {swap 5_2_route.odb shift 5_3_eco_swap.odb func 5_3_eco_shift.odb} $mode]
 set_dont_use $dont_use_cells
@@ -224,6 +225,73 @@ if {$mode eq "shift"} {
     }
   }
   puts "Macro taps: $removed delay buffers removed"
+
+  # Port register leaves
+  # Sign-off holds every port register within 5% of the period of its clock's register mean at each
+  # corner. The tree builder balances gated branches coarsely, and on L7 a leaf behind an ingress slot's
+  # clock gate came out 68.8 ps early at SS. A leaf whose earliest port register is over 50 ps early gets
+  # the delay cell in front of its buffer that leaves its port registers closest to the mean at SS and FF.
+  set port_instances [port_registers $block]
+  set leaves [dict create]
+  foreach clock {clk axi_clk} {
+    set mean($clock,max) [clock_mean $clock max]
+    set mean($clock,min) [clock_mean $clock min]
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![dict exists $port_instances [$inst getName]]} continue
+      set late [arrival $pin max]
+      if {$late eq "" || $mean($clock,max) - $late <= 50.0} continue
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+      dict set leaves [[$driver getInst] getName] $clock
+    }
+  }
+
+  # The arrivals are searched again after each edit only when a slack is asked for.
+  proc leaf_offset {leaf clock} {
+    global port_instances mean
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set worst 0.0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $port_instances [$inst getName]] || [$iterm getIoType] ne "INPUT"} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
+    }
+    return $worst
+  }
+
+  set delayed 0
+  dict for {name clock} $leaves {
+    set leaf [$block findInst $name]
+    set input [[$leaf findITerm A] getNet]
+    set location [$leaf getLocation]
+    set x [expr {[lindex $location 0] / 1000.0}]
+    set y [expr {[lindex $location 1] / 1000.0}]
+    set best_cell ""
+    set best [leaf_offset $leaf $clock]
+    set before_offset $best
+    foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+      insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -net [get_nets [$input getName]] -load_pins [get_pins $name/A] \
+        -location [list $x $y] -buffer_name port_leaf_delay_$delayed -net_name port_leaf_delay_net_$delayed
+      set offset [leaf_offset $leaf $clock]
+      puts [format "  %s: %.1f ps" $cell $offset]
+      remove_buffer [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+      if {$offset < $best} {
+        set best $offset
+        set best_cell $cell
+      }
+    }
+    if {$best_cell ne ""} {
+      insert_buffer -buffer_cell ${best_cell}_ASAP7_75t_L -net [get_nets [$input getName]] -load_pins [get_pins $name/A] \
+        -location [list $x $y] -buffer_name port_leaf_delay_$delayed -net_name port_leaf_delay_net_$delayed
+      incr delayed
+    }
+    puts [format "%s (%s): port registers %.1f ps off the mean, %.1f ps with %s" $name $clock $before_offset $best \
+      [expr {$best_cell eq "" ? "no delay cell" : $best_cell}]]
+  }
+  puts "Port register leaves: $delayed delay cells inserted"
 
   # Port budgets follow the tree
   constraints
