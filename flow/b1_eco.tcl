@@ -39,6 +39,32 @@ proc kept_net {name} {
   return $net
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend result $iterm }
+  }
+  return $result
+}
+
+proc slack {net} {
+  set paths [find_timing_paths -path_delay max -through [get_nets [$net getName]]]
+  if {![llength $paths]} { return 1e6 }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
 set nets [dict create]
 foreach name {u_scoreboard.forward_s u_scoreboard.same_source_s u_scoreboard.hold_s u_scoreboard.fence_in_s
   u_scoreboard.scoreboard_full u_axi_regs.status_write_strobe u_axi_regs.status_bit7_read_select} {
@@ -54,7 +80,39 @@ if {[regexp {^(BUF|HB)} [[$keep_buffer getMaster] getName]]} {
 } else {
   dict set nets same_source [dict get $nets u_scoreboard.same_source_s]
 }
+
+# In L7's layout that input came from an inverter 67 um south of its own input, which sits 15 um from
+# forward_s, and B1E's AND, fed from the far end, missed setup into hold_s by 91 ps. Where the value comes
+# from an inverter whose input lies nearer to forward_s's driver, the gate takes that complement, and the
+# forward becomes NOR2(NOT forward_s, complement).
+set same_source_complement ""
+set inverter [[driver [dict get $nets same_source]] getInst]
+if {[string match INV* [[$inverter getMaster] getName]]} {
+  set complement [[$inverter findITerm A] getNet]
+  lassign [centre [[driver [dict get $nets u_scoreboard.forward_s]] getInst]] forward_x forward_y
+  set distance [dict create]
+  foreach key {same_source complement} net [list [dict get $nets same_source] $complement] {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [centre [$iterm getInst]] x y
+      set d [expr {abs($x - $forward_x) + abs($y - $forward_y)}]
+      if {$nearest eq "" || $d < $nearest} { set nearest $d }
+    }
+    dict set distance $key $nearest
+  }
+  puts [format "same_source_s: %.1f um from forward_s, its complement %s %.1f um" \
+    [expr {[dict get $distance same_source] / 1000.0}] [$complement getName] [expr {[dict get $distance complement] / 1000.0}]]
+  if {[dict get $distance complement] < [dict get $distance same_source]} {
+    set same_source_complement $complement
+    dict set nets not_same_source $complement
+  }
+}
 puts "same_source_s: taken from [[dict get $nets same_source] getName]"
+
+set slack_before [dict create]
+foreach name {u_scoreboard.forward_s u_scoreboard.hold_s u_scoreboard.same_source_s} {
+  dict set slack_before $name [slack [dict get $nets $name]]
+}
 
 # Registers of the patch and spare groups
 # Synthesis appends the flop kind to a register's name (read_data[7]$_DFFE_PP_), and the database escapes its
@@ -75,26 +133,6 @@ foreach name $wanted {
     error "register $name: [expr {[dict exists $registers $name] ? [llength [dict get $registers $name]] : 0}] flops"
   }
   dict set registers $name [lindex [dict get $registers $name] 0]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  error "net [$net getName] has no driver"
-}
-
-proc loads {net} {
-  set result {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend result $iterm }
-  }
-  return $result
 }
 
 # w_data[7] and the D pin of read_data[7]
@@ -221,6 +259,17 @@ if {$w_data eq ""} {
 }
 puts "w_data\[7\]: [expr {$w_data eq "" ? "from QN [$w_data_n getName] by a spare inverter" : "net [$w_data getName]"}]"
 
+# The old inverter's long wire would load the complement on the critical path, so a spare inverter beside
+# the NOR2 takes over same_source_s's value, and the old one is left with its input tied and its output open.
+if {$same_source_complement ne ""} {
+  dict set sections forward gates {
+    {INV forward_n {u_scoreboard.forward_s}}
+    {NOR2 forward_own_source {forward_n not_same_source}}
+    {INV same_source {not_same_source}}
+  }
+}
+puts "own-source forward: [expr {$same_source_complement eq "" ? "AND2 of forward_s and same_source_s" : "NOR2 of NOT forward_s and [$same_source_complement getName]"}]"
+
 # Cells for each function, in order of preference
 # The groups hold no AND2 or OR2. An AO22 with one pair on TIELO is an AND2, and with one input of each pair on
 # TIEHI an OR2. Otherwise a NAND2 or NOR2 is followed by an inverter, and an XNOR2, NAND2 or NOR2 with one
@@ -229,6 +278,7 @@ set recipes {
   AND2 {AO22x1 {NAND2x1 INVx1} {NAND2x1 XNOR2x1} {NAND2x1 NOR2x1}}
   OR2  {AO22x1 {NOR2x1 INVx1} {NOR2x1 XNOR2x1} {NOR2x1 NAND2x1}}
   INV  {INVx1 XNOR2x1 NAND2x1 NOR2x1}
+  NOR2 {NOR2x1}
   FLOP {SDFHx1}
 }
 
@@ -260,11 +310,6 @@ proc plan_section {free gates} {
   return [list $plan $free]
 }
 
-proc slack {net} {
-  set paths [find_timing_paths -path_delay max -through [get_nets [$net getName]]]
-  if {![llength $paths]} { return 1e6 }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
 
 # An anchor is a list of places with a weight, and a group's distance to it is that of its nearest place. A net
 # that is short of setup slack weighs more, so that the new load or wire lands beside it.
@@ -430,7 +475,7 @@ dict for {section entry} $plans {
     lassign $step gate recipe cells
     lassign $gate function output inputs
     if {$function ne "FLOP"} {
-      dict set nets $output [new_net $output]
+      if {$output ne "same_source"} { dict set nets $output [new_net $output] }
       continue
     }
     set spare_flop [lindex $cells 0]
@@ -493,6 +538,11 @@ dict for {section entry} $plans {
         attach [$first findITerm Y] $middle
         wire_inverter [lindex $cells 1] $middle $net $group
       }
+      "NOR2 NOR2x1" {
+        attach [$first findITerm A] [lindex $sources 0]
+        attach [$first findITerm B] [lindex $sources 1]
+        attach [$first findITerm Y] $net
+      }
       "INV *" {
         wire_inverter $first [lindex $sources 0] $net $group
       }
@@ -508,6 +558,23 @@ dict for {section entry} $plans {
 attach [$spare_flop findITerm D] [dict get $nets $flop_input]
 foreach pin {CLK SI SE} {
   if {[[[$spare_flop findITerm $pin] getNet] getName] ne [dict get $flop_nets $pin]} { error "spare flop $pin moved" }
+}
+
+# The old same_source_s inverter goes off its nets, its input onto the nearest group's TIELO net.
+if {$same_source_complement ne ""} {
+  lassign [centre $inverter] x y
+  set nearest ""
+  dict for {name group} $groups {
+    set d [expr {abs([dict get $group x] - $x) + abs([dict get $group y] - $y)}]
+    if {$nearest eq "" || $d < [lindex $nearest 1]} { set nearest [list $name $d] }
+  }
+  set inverter_output [$inverter findITerm Y]
+  set held [$inverter isDoNotTouch]
+  $inverter setDoNotTouch 0
+  $inverter_output disconnect
+  $inverter setDoNotTouch $held
+  attach [$inverter findITerm A] [dict get $groups [lindex $nearest 0] low]
+  puts "  [$inverter getName] [[$inverter getMaster] getName]: input on [lindex $nearest 0]'s TIELO, output open"
 }
 
 # Loads that move
@@ -536,6 +603,22 @@ puts "nets: [join $rerouted { }]"
 if {$guided != [llength $rerouted]} {
   puts "B1 ECO: [expr {[llength $rerouted] - $guided}] changed nets have no route guides"
   exit 1
+}
+
+# Setup through each change, on placement estimates
+# A guide for the route only. The estimate is compared with the same nets' slack before the edit.
+estimate_parasitics -placement
+foreach name {u_scoreboard.forward_s u_scoreboard.hold_s u_scoreboard.same_source_s} {
+  puts [format "setup through %s: %.1f ps before the edit, %.1f ps after" $name [dict get $slack_before $name] \
+    [slack [$block findNet $name]]]
+}
+dict for {section definition} $sections {
+  set worst ""
+  foreach gate [dict get $definition gates] {
+    set value [slack [dict get $nets [lindex $gate 1]]]
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  puts [format "setup through section %s: %.1f ps" $section $worst]
 }
 
 # No instance added, removed, moved, resized or turned
