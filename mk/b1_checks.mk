@@ -1,7 +1,7 @@
 # Own checks on revision B1's final database
 # The same scripts as for A0, pointed at B1's database, netlist and synthesis. The scan chains are A0's,
 # since B1 keeps every cell and the spare flop that holds FENCE_WHILE_FULL stays on its chain.
-.PHONY: check-b1 check-b1-layout check-b1-clock check-b1-scan check-b1-xcheck check-b1-reserve
+.PHONY: signoff-b1 check-b1 check-b1-layout check-b1-clock check-b1-scan check-b1-xcheck check-b1-reserve
 
 B1_CHECK_DB = $(B1_FINAL)/6_final.odb
 
@@ -39,3 +39,15 @@ check-b1:
 	@status=0; for target in check-b1-layout check-b1-clock check-b1-scan check-b1-xcheck check-b1-reserve \
 	  check-instances check-instances-negative; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# Sign-off of B1 beside its own checks, as for A0
+signoff-b1: b1-final b1-synth b1-rtl b1-bench-files
+	@mkdir -p $(BUILD)/logs
+	@status=0; start=$$(date +%s); \
+	( signoff run signoff/waxwing_b1.toml -j $(THREADS) --record --release --out build/signoff/b1 > $(BUILD)/logs/signoff_b1.log 2>&1; \
+	  echo $$? > $(BUILD)/logs/signoff_b1.status ) & \
+	$(MAKE) --no-print-directory check-b1 || status=1; \
+	wait; cat $(BUILD)/logs/signoff_b1.log; \
+	[ "$$(cat $(BUILD)/logs/signoff_b1.status)" = 0 ] || status=1; \
+	echo "signoff_b1 $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
+	exit $$status

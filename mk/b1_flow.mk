@@ -57,7 +57,7 @@ b1-eco: $(B1_DIR)/5_3_eco_unrouted.odb
 $(B1_DIR)/5_3_eco.odb: $(B1_DIR)/5_3_eco_unrouted.odb flow/setup.tcl flow/targets.tcl flow/eco_route.tcl
 	cp $< $(B1_DIR)/5_3_eco_route_in.odb
 	@mkdir -p $(B1_DIR)/reports
-	@cell=; for try in 1 2 3; do \
+	@cell=; for try in 1 2 3 4 5; do \
 	  start=$$(date +%s); \
 	  BUILD_DIR=$(B1_DIR) ECO_FREE_CELL="$$cell" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/b1_eco_route_$$try.log 2>&1; status=$$?; \
 	  echo "b1_eco_route_$$try $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \

@@ -1,6 +1,7 @@
-# Hand-off views of a finished database
-# VIEWS_SOURCE holds the database and its GDS, and VIEWS_REVISION names the folder under views/. B1 takes the
-# same rules with its own database, for example make views VIEWS_SOURCE=$(BUILD)/b1/final VIEWS_REVISION=b1.
+# Hand-off views of the finished databases
+# make views builds both revisions. view-files builds one: VIEWS_SOURCE holds the database and its GDS, and
+# VIEWS_REVISION names the folder under views/, for example make view-files VIEWS_SOURCE=$(BUILD)/b1/final
+# VIEWS_REVISION=b1.
 
 VIEWS_REVISION ?= a0
 VIEWS_SOURCE ?= $(FINAL)
@@ -12,7 +13,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,waxwing.gds waxwing.lef waxwing.v waxwin
   $(foreach corner,$(VIEW_CORNERS),waxwing_$(corner).lib) waxwing_func.sdc waxwing_shift.sdc \
   waxwing_func_views.sdc scan_chains.txt pin_map.rst)
 
-.PHONY: views
+.PHONY: views view-files
 
 # The views take the database as it stands and never rebuild it, so that they are views of the database that
 # was signed off. Its files are hashed rather than named as prerequisites, because the flow's own rules would
@@ -73,7 +74,14 @@ $(VIEWS_DIR)/scan_chains.txt: $(VIEWS_DIR)/source.sha
 $(VIEWS_DIR)/pin_map.rst: $(VIEWS_DIR)/source.sha scripts/pin_map.tcl
 	$(call view_step,DATABASE=$(VIEWS_SOURCE)/6_final.odb OUT=$@ $(OPENROAD) scripts/pin_map.tcl)
 
-views: $(VIEW_FILES)
+views:
+	@status=0; \
+	$(MAKE) --no-print-directory view-files VIEWS_REVISION=a0 VIEWS_SOURCE=$(FINAL) || status=1; \
+	$(MAKE) --no-print-directory view-files VIEWS_REVISION=b1 VIEWS_SOURCE=$(BUILD)/b1/final || status=1; \
+	exit $$status
+
+view-files: $(VIEW_FILES)
+	@echo "views of $(VIEWS_REVISION) in $(VIEWS_DIR), from $(VIEWS_SOURCE)"
 	@status=0; for file in $(VIEW_FILES); do \
 	  name=$$(basename $$file); \
 	  if [ -s $$file ]; then size=$$(du -h $$file | cut -f1); \
