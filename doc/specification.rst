@@ -995,7 +995,8 @@ The counts are of the two-input functions as the patch writes them.
    * - own-source forward
      - ``forward_s`` AND ``same_source_s``, feeding every former load of
        ``forward_s``
-     - 1 AND2
+     - 1 AND2 (built as an ``INV`` and a ``NOR2`` on the complement, with one
+       more ``INV`` for ``same_source_s``, as below)
    * - ``FENCE_WHILE_FULL``
      - set: ``fence_in_s`` AND ``scoreboard_full``. Clear:
        ``status_write_strobe`` AND ``w_data[7]``. Next state: set OR (bit AND
@@ -1012,10 +1013,22 @@ second change would take 11 gates and the flop. A group holds only two
 ``AO22`` and two ``INV``, so in the ECO's trial on L6's database
 (``flow/b1_eco.tcl``) three of the functions fell back to a ``NAND2`` or
 ``NOR2`` with an inverter, and the change took 12 gates and the flop, against
-the limit of 30. The AND of the first change reads ``same_source_s`` at the
-input of its keep buffer, the same signal one buffer earlier, because on
-placement estimates the new path into ``hold_s`` had 42 ps of setup slack from
-there and -6 ps from the buffer's output. A Yosys synthesis of the A0 and
+the limit of 30.
+
+The first change needs ``same_source_s`` beside ``forward_s``, but A0's only
+loads of ``same_source_s`` are the counters in ``u_axi_regs``, so placement
+put its last inverter 67 um south of the AND3 that feeds it, and that AND3 sits
+15 um from ``forward_s``. The respin reserve covers paths through ``hold_s``
+and ``forward_s`` only, not the same-source compare, and an AND fed from the
+far end (run B1E on L7's database) missed setup into ``hold_s`` by 91.1 ps.
+The ECO therefore takes the AND3's output, the complement, wherever it lies
+nearer to ``forward_s``, and builds the forward as a ``NOR2`` of NOT
+``forward_s`` and that complement. A third spare ``INV`` beside them drives
+``same_source_s`` for the counters, and the old inverter is left with its
+input tied low and its output open, so that its long wire no longer loads
+the critical net. The first change then takes 3 cells. On placement
+estimates for L7's database, setup through ``hold_s`` came to +64.3 ps
+against -101.0 ps for B1E's AND, which sign-off read at -91.1 ps. A Yosys synthesis of the A0 and
 patched RTL without technology mapping (``read_slang``, ``synth -noabc``)
 differs by 9 cells, all in these two functions: 2 AND in ``u_scoreboard``,
 and 3 AND, 1 NOT, 2 OR and the new flop with its synchronous reset in
