@@ -38,3 +38,4 @@ L6 ECO route second try (the stopped flop's nets freed; clean after seven passes
 L6 sign-off after the ECO (make signoff THREADS=12 from a clean checkout of b460847; SIGNOFF PASS),L6,sign-off,0.021566,0.000,0.002455,0,0,10845,,64.5
 L7 detailed route (make route THREADS=12 from a clean checkout of 6f5eb5f; clean after seven passes),L7R,detailed route,,,,,0,,,
 L7 sign-off (make signoff THREADS=12 going on at a0f191d from L7R's stage stamps; SIGNOFF FAIL on clk port skew at SS),L7,sign-off,0.012546,0.000,0.004401,0,0,10821,60689,64.9
+L8 sign-off (make signoff THREADS=12 going on at dc06523 from L7's stage stamps: the ECO with the port register leaf delay; every check passed; failed only on the stale pending row),L8,sign-off,0.01213,0.000,0.001554,0,0,10823,60702,64.9
