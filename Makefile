@@ -16,7 +16,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl constraints/func.sdc
 
-.PHONY: all signoff-a0 signoff-b1 pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all signoff-a0 signoff-b1 signoff-release pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
 all: gds
 
@@ -305,19 +305,37 @@ flow-ci: place
 	exit $$status
 
 # Everything from the RTL to signed-off GDS of both revisions, with the project's own checks
-# B1 is built and judged even when A0 fails, so that one run gives both results. Both sign-off runs apply the
-# release bars, under which an item left in signoff/pending fails.
+# B1 is built and judged even when A0 fails, so that one run gives both results. Each revision's sign-off
+# records its figures, and then both runs go again under the release bars, which compare the figures with
+# that record and fail on any item left in signoff/pending. signoff refuses --record and --release together.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-b1 || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	exit $$status
+
+# The two release runs share the cores.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff-release:
+	@mkdir -p $(BUILD)/logs
+	@status=0; start=$$(date +%s); \
+	( signoff run signoff/waxwing.toml -j $(HALF_THREADS) --release --out build/signoff/release_a0 \
+	  > $(BUILD)/logs/signoff_release_a0.log 2>&1; echo $$? > $(BUILD)/logs/signoff_release_a0.status ) & \
+	( signoff run signoff/waxwing_b1.toml -j $(HALF_THREADS) --release --out build/signoff/release_b1 \
+	  > $(BUILD)/logs/signoff_release_b1.log 2>&1; echo $$? > $(BUILD)/logs/signoff_release_b1.status ) & \
+	wait; \
+	for revision in a0 b1; do \
+	  cat $(BUILD)/logs/signoff_release_$$revision.log; \
+	  [ "$$(cat $(BUILD)/logs/signoff_release_$$revision.status)" = 0 ] || status=1; done; \
+	echo "signoff_release $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
 	exit $$status
 
 # The sign-off run goes in the background while our own checks run, and its log follows theirs.
 signoff-a0: gds
 	@mkdir -p $(BUILD)/logs
 	@status=0; start=$$(date +%s); \
-	( signoff run signoff/waxwing.toml -j $(THREADS) --record --release --out build/signoff/full > $(BUILD)/logs/signoff.log 2>&1; \
+	( signoff run signoff/waxwing.toml -j $(THREADS) --record --out build/signoff/full > $(BUILD)/logs/signoff.log 2>&1; \
 	  echo $$? > $(BUILD)/logs/signoff.status ) & \
 	for target in check-layout check-layout-negative check-clock check-clock-negative check-clock-trace-negative \
 	  check-instances-negative check-ci-final check-xcheck-final check-xcheck-negative check-scan-final \

@@ -44,7 +44,7 @@ check-b1:
 signoff-b1: b1-final b1-synth b1-rtl b1-bench-files
 	@mkdir -p $(BUILD)/logs
 	@status=0; start=$$(date +%s); \
-	( signoff run signoff/waxwing_b1.toml -j $(THREADS) --record --release --out build/signoff/b1 > $(BUILD)/logs/signoff_b1.log 2>&1; \
+	( signoff run signoff/waxwing_b1.toml -j $(THREADS) --record --out build/signoff/b1 > $(BUILD)/logs/signoff_b1.log 2>&1; \
 	  echo $$? > $(BUILD)/logs/signoff_b1.status ) & \
 	$(MAKE) --no-print-directory check-b1 || status=1; \
 	wait; cat $(BUILD)/logs/signoff_b1.log; \
