@@ -193,8 +193,12 @@ ended with SIGNOFF FAIL on one port register's clock at SS, listed in
        L7). B1: bench on the patched RTL passes and its cases fail on A0
        (``make bench-b1``, ``make bench-b1-negative``, in CI); the ECO script
        used 1 and 13 of 30 cells on L7's database, equiv and the instance
-       match pass, and setup through ``hold_s`` misses by 91.1 ps at SS
-       (B1E, ``runs/b1_eco.rst``, listed in ``signoff/pending``)
+       match pass, and setup through ``hold_s`` missed by 91.1 ps at SS
+       (B1E, ``runs/b1_eco.rst``), because the reserve did not cover the
+       same-source compare, whose last inverter lay 67 um away. With the
+       complement taken beside ``forward_s`` (3 and 13 of 30 cells), B1 keeps
+       60.9 ps through ``hold_s`` and 141.1 ps through ``forward_s``, and
+       signs off (REL, ``runs/release_1_0.rst``)
    * - B6
      - A synchronous-reset ready flop is still 1 at the edge that resets the
        logic behind it, and the AXI readies follow the core reset late, so a

@@ -739,7 +739,11 @@ respin reserve is met, and SLVT was 9.1% of 60,830 cells. L7
 (``runs/l7_signoff.rst``), the same make on the closing flow, measured +12.5 ps
 of setup and +4.4 ps of hold, kept 174.0 ps through ``hold_s``, and missed the
 ``clk`` port skew at SS on one register of the first skid slot, whose gated
-branch came 68.8 ps early. The placement runs
+branch came 68.8 ps early. The ECO now puts a delay cell before such a leaf
+(L8, ``runs/l8_signoff.rst``), and the release run REL
+(``runs/release_1_0.rst``) signed off A0 at +12.1 ps of setup, +1.6 ps of
+hold and 43.7 ps of port skew, and B1 at +12.2 ps, +1.4 ps and 43.6 ps, with
+60.9 ps left through ``hold_s``. The placement runs
 before it (P2 at 32 entries, with ideal clocks) had missed the reserve through
 ``hold_s`` (118.9 ps), and the three AXI readies had failed by 55 ps through
 the core reset, which the ``axi_clk`` copy described under Resets removed.

@@ -1,6 +1,9 @@
 B1E: the metal-only ECO on L7's database
 ========================================
 
+B1E was the first trial. The B1 that was signed off is built in the release
+run REL (``runs/release_1_0.rst``), with the spare choice that B1E led to.
+
 B1E is the first run of revision B1's ECO on a signed-off-style A0 database:
 L7's final database (``runs/l7_signoff.rst``), which fails one port-skew item
 and is otherwise clean. A fresh clone of commit ``80e1400`` took a copy of

@@ -15,7 +15,7 @@ Sign-off passed every check, the port skew included, and failed only on
 ``signoff/pending``, whose port-skew row no longer had anything under it
 ("nothing fails under the pending row ... remove the row"). The row was
 removed for the release run, which repeats the sign-off on the same database
-with the release bars (``runs/r10_release.rst``).
+with the release bars (``runs/release_1_0.rst``).
 
 Cause and fix
 -------------

@@ -39,3 +39,5 @@ L6 sign-off after the ECO (make signoff THREADS=12 from a clean checkout of b460
 L7 detailed route (make route THREADS=12 from a clean checkout of 6f5eb5f; clean after seven passes),L7R,detailed route,,,,,0,,,
 L7 sign-off (make signoff THREADS=12 going on at a0f191d from L7R's stage stamps; SIGNOFF FAIL on clk port skew at SS),L7,sign-off,0.012546,0.000,0.004401,0,0,10821,60689,64.9
 L8 sign-off (make signoff THREADS=12 going on at dc06523 from L7's stage stamps: the ECO with the port register leaf delay; every check passed; failed only on the stale pending row),L8,sign-off,0.01213,0.000,0.001554,0,0,10823,60702,64.9
+REL release 1.0 A0 (make signoff THREADS=12 at b01c0df; A0 stages from L8's stamps; SIGNOFF PASS with --record and with --release),REL,sign-off,0.01213,0.000,0.001554,0,0,10823,60702,64.9
+REL release 1.0 B1 (same make; B1 ECO on A0's final database; route of 30 nets in one try; SIGNOFF PASS with --record and with --release),REL-B1,sign-off,0.012162,0.000,0.001357,0,0,10823,60702,64.9

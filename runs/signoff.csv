@@ -15,3 +15,19 @@ waxwing,setup_slack_ns,0.01213
 waxwing,synth_cells,49498
 waxwing,timed_endpoints,68100
 waxwing,wire_length_um,540773
+waxwing_b1,bench_cycles,8184
+waxwing_b1,bench_forward_latency_cycles,6
+waxwing_b1,bench_throughput_gbps,54.42
+waxwing_b1,cell_area_um2,10822.5
+waxwing_b1,core_area_um2,21161.3
+waxwing_b1,die_area_um2,21808.8
+waxwing_b1,excepted_endpoints,5746
+waxwing_b1,exceptions,8
+waxwing_b1,hold_slack_ns,0.001357
+waxwing_b1,max_delays_ns,4.6
+waxwing_b1,period_ns,1.176
+waxwing_b1,power_mw,65.9733
+waxwing_b1,setup_slack_ns,0.012162
+waxwing_b1,synth_cells,48824
+waxwing_b1,timed_endpoints,68102
+waxwing_b1,wire_length_um,541011
