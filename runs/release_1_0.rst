@@ -135,7 +135,7 @@ What was not run or is thin
 
 * Hold at FF is +1.6 ps on A0 and +1.4 ps on B1, and the clock-pin slew on
   the delayed ``gen_skid[0]`` leaf is 59.1 ps against 60 (``runs/l8_signoff.rst``).
-* ``make views`` was run after the make, on both databases (listed in the
-  README). The views are not compared with anything committed.
+* ``make views`` was run after the make, on both databases, and wrote all 12
+  views of each. They are not compared with anything committed.
 * The held-net route of E2 was not used. B1's route is the full router, which
   may move wires of untouched nets on M1 to M7; ``frozen`` allows that.

@@ -26,7 +26,8 @@ of commit `dc06523` (run L8, `runs/l8_signoff.rst`), which fixed L7's one
 miss, the `clk` port skew at SS, with a delay cell before the early leaf of
 the first ingress skid slot. No stage of A0 ran again in REL. B1 was built in
 REL from its RTL patch and A0's final database. Commits after `b01c0df` add
-records, documents and `runs/signoff.csv` only.
+records, documents and `runs/signoff.csv` only. `.ci/run` passed on a clean
+clone of `5951994` with an empty HOME (3 threads).
 
 The RTL is frozen at commit `4a1d877` (`runs/rtl_freeze.rst`):
 `SCOREBOARD_ENTRIES` = 24, 49,498 synthesized cells and a die of 119.664 x
@@ -60,7 +61,9 @@ The RTL is frozen at commit `4a1d877` (`runs/rtl_freeze.rst`):
 final netlist, SPEF, Liberty at SS, TT and FF in `func` (one corner a session,
 from an SDC without the port driving cells), the SDC of each mode, the
 Liberty views' SDC, the scan chains and the pin map. It was run after REL on
-both databases. None of them is committed. `doc/integration.rst` gives the
+both databases and wrote every view of each (GDS 101 MB, SPEF 117 MB, LEF
+1.2 MB, netlist 17 MB, Liberty 1.8 MB a corner), in about 2.5 minutes a
+revision on 12 threads. None of them is committed. `doc/integration.rst` gives the
 chip team's notes.
 
 ## Closed and open
