@@ -10,6 +10,15 @@ create_clock -name axi_clk -period 2352 [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Crossing between clk and axi_clk
+# The chip balances its two clock pins to a common edge within 20 ps either way, so paths between the
+# clocks carry that skew on top of their own uncertainty, in both directions.
+set pin_skew 20
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {35 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {10 + $pin_skew}]
+}
+
 # Mode
 # The chip's test controller holds both scan controls low outside test, so the scan mux and the reset bypass
 # are fixed to their functional inputs.
@@ -17,8 +26,13 @@ set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Port electricals
+# The chip's clock tree drives both clock pins with the same 30 ps edge into the same driving cell. The
+# layout gives each pin the same single load (a BUFx12 beside it), so the driver's delay is the same at both
+# pins and the two trees are balanced from the pins.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 30 -input_transition_fall 30 \
+  [get_ports {clk axi_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
-  [get_ports -filter "direction == input" {req_* rsp_* egr_* ack_* s_axi_* clk axi_clk rst_n axi_rst_n}]
+  [get_ports -filter "direction == input" {req_* rsp_* egr_* ack_* s_axi_* rst_n axi_rst_n}]
 set_load 10 [get_ports -filter "direction == output" {req_* rsp_* egr_* ack_* s_axi_*}]
 
 # Derates

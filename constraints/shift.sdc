@@ -9,6 +9,13 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Both clock pins carry the tester's one clock, which the chip brings to them within 20 ps either way.
+set pin_skew 20
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {35 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {10 + $pin_skew}]
+}
+
 # Mode
 # The tester holds scan_enable and scan_mode high for the whole shift, so every scan flop takes its scan input
 # and both reset synchronizers are bypassed.
@@ -16,7 +23,10 @@ set_case_analysis 1 [get_ports scan_enable]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port electricals
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 30 -input_transition_fall 30 \
+  [get_ports {clk axi_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+  [get_ports -filter "direction == input" {req_* rsp_* egr_* ack_* s_axi_* scan_* rst_n axi_rst_n}]
 set_load 10 [all_outputs]
 
 # Derates

@@ -184,27 +184,110 @@ foreach inst [$block getInsts] {
   if {[regexp {^macro_clock_(tap|delay)_} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
+# Clock pins
+# Each pin drives one BUFx12 beside it and nothing else, so that the driving cell of the constraints sees
+# the same load at both pins and the trees can be balanced from the pins.
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+foreach clock {clk axi_clk} {
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set pin_x($clock) [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  insert_buffer -net [get_nets [[[$block findBTerm $clock] getNet] getName]] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin_net -location [list $pin_x($clock) $core_y]
+  [$block findInst ${clock}_pin_buffer] setDoNotTouch 1
+}
+
 # axi_clk against clk
-# The AXI tree has about 120 sinks and comes out far shorter than the core tree. Buffers at its root
-# bring the two means together at SS, so the crossing registers see the edges that the SDC assumes.
-set pin_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+# The AXI tree has about 120 sinks and comes out far shorter than the core tree. Buffers behind its pin
+# buffer bring the two register means together at SS, to within 10 ps either way.
 set added 0
 for {set round 0} {$round < 8} {incr round} {
   set difference [expr {[register_mean clk max] - [register_mean axi_clk max]}]
   puts [format "axi_clk mean %.1f ps ahead of clk at SS" $difference]
-  if {$difference < 15.0} break
+  if {$difference < 10.0} break
+  set cell [expr {$difference < 25.0 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
   for {set step 0} {$step < max(1, int($difference / 40.0))} {incr step} {
-    set root [[$block findBTerm axi_clk] getNet]
-    insert_buffer -net [get_nets [$root getName]] -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name axi_clk_delay_$added -location [list $x $y]
+    set root [[[$block findInst axi_clk_pin_buffer] findITerm Y] getNet]
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell $cell \
+      -buffer_name axi_clk_delay_$added -location [list $pin_x(axi_clk) $core_y]
     incr added
   }
   estimate_parasitics -placement
 }
 puts [format "Means after balance: clk %.1f ps at SS (%.1f at FF), axi_clk %.1f ps at SS (%.1f at FF), %d buffers" \
   [register_mean clk max] [register_mean clk min] [register_mean axi_clk max] [register_mean axi_clk min] $added]
+
+# Port register leaves
+# Sign-off holds every port register within 5% of the period of its clock's register mean at each corner.
+# The tree builder balances gated branches only coarsely, and on L7 a leaf behind an ingress slot's clock
+# gate came out 68.8 ps early at SS. A leaf whose earliest port register is over 40 ps early at SS gets one
+# to four BUFx2 in front of its buffer, as many as leave its port registers closest to the mean at SS and
+# FF. Buffers rather than HB delay cells keep the leaf's input edge sharp.
+source flow/port_registers.tcl
+set port_instances [port_registers $block]
+set leaves [dict create]
+foreach clock {clk axi_clk} {
+  set mean($clock,max) [register_mean $clock max]
+  set mean($clock,min) [register_mean $clock min]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $port_instances [$inst getName]]} continue
+    set late [arrival $pin max]
+    if {$late eq "" || $mean($clock,max) - $late <= 40.0} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    dict set leaves [[$driver getInst] getName] $clock
+  }
+}
+
+proc leaf_offset {leaf clock} {
+  global port_instances mean
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $port_instances [$inst getName]] || [$iterm getIoType] ne "INPUT"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
+  }
+  return $worst
+}
+
+set delayed 0
+dict for {name clock} $leaves {
+  set leaf [$block findInst $name]
+  lassign [$leaf getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set offsets [list [leaf_offset $leaf $clock]]
+  set chain {}
+  for {set count 1} {$count <= 4} {incr count} {
+    set input [[$leaf findITerm A] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$input getName]] -load_pins [get_pins $name/A] \
+      -location $location -buffer_name port_leaf_delay_$delayed -net_name port_leaf_delay_net_$delayed
+    lappend chain port_leaf_delay_$delayed
+    incr delayed
+    lappend offsets [leaf_offset $leaf $clock]
+  }
+  set best [lsearch -exact -real $offsets [tcl::mathfunc::min {*}$offsets]]
+
+  # The buffers nearest the leaf go first, and their loads move back to their input nets.
+  foreach buffer_name [lreverse [lrange $chain $best end]] {
+    set buffer [$block findInst $buffer_name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  foreach buffer_name [lrange $chain 0 [expr {$best - 1}]] { [$block findInst $buffer_name] setDoNotTouch 1 }
+  puts [format "%s (%s): port registers %.1f ps off the mean, %.1f ps with %d BUFx2" $name $clock \
+    [lindex $offsets 0] [lindex $offsets $best] $best]
+}
+estimate_parasitics -placement
 
 detailed_placement
 

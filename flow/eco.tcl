@@ -158,9 +158,9 @@ set pins_before [net_pins $block]
 # Hold margin
 # Shift hold at FF is set by the AXI inputs, whose budget counts from the register nearest the clk mean.
 # A reroute can move that pick, and the registers within 0.5 ps of L6's mean differ by 2.4 ps in early
-# latency. Paths that the ECO left alone moved by up to 2.0 ps at FF from L6N to L6, so shift keeps
-# 4.5 ps. Func ports have 8 ps of hold at FF, so func needs only the drift and keeps 3.0 ps.
-set hold_margin [expr {$mode eq "func" ? 3.0 : 4.5}]
+# latency. Paths that the ECO left alone moved by up to 2.0 ps at FF from L6N to L6. The new nets have no
+# wire parasitics here, and with 3.0 ps in func REL's sign-off read +1.6 ps, so both modes keep 4.5 ps.
+set hold_margin 4.5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 if {$mode eq "shift"} {
@@ -170,7 +170,7 @@ if {$mode eq "shift"} {
   set difference [expr {[clock_mean axi_clk max] - [clock_mean clk max]}]
   puts [format "axi_clk mean %.1f ps behind clk at SS" $difference]
   set chain {}
-  set net [[$block findBTerm axi_clk] getNet]
+  set net [[[$block findInst axi_clk_pin_buffer] findITerm Y] getNet]
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -182,9 +182,9 @@ if {$mode eq "shift"} {
     lappend chain $next
     set net [[$next findITerm Y] getNet]
   }
-  set port_arrival [arrival [sta::find_pin [[lindex $chain 0] getName]/A] max]
   set cut 0
   set best [expr {abs($difference)}]
+  if {[llength $chain]} { set port_arrival [arrival [sta::find_pin [[lindex $chain 0] getName]/A] max] }
   for {set count 1} {$count <= [llength $chain]} {incr count} {
     if {$count == [llength $chain]} {
       set saved [expr {[arrival [sta::find_pin [[lindex $chain end] getName]/Y] max] - $port_arrival}]
