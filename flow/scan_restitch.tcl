@@ -1,10 +1,33 @@
-# Scan chains reordered by clock leaf once the tree is built
+# Scan chains dealt and reordered by clock leaf once the tree is built
 
+set corners {fast}
 source flow/setup.tcl
+source flow/targets.tcl
 
 read_db $build/4_1_cts_tree.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock arrivals at FF, where shift links miss hold
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc clock_arrival {inst} {
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL"} { error "[$inst getName]: no clock arrival" }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
 
 # Chains as stitched after placement
 # Instance names hold brackets and backslashes, so the report's lines are split on white space and never
@@ -21,6 +44,7 @@ close $placed
 proc leaf_net {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
+
 
 proc pin_xy {inst pin} {
   lassign [[$inst findITerm $pin] getAvgXY] ok x y
@@ -42,6 +66,80 @@ proc chain_length {flops} {
   return $length
 }
 
+# Chains dealt again by leaf
+# A link between two leaf nets sees the skew and the derates of both branches below their common buffer,
+# and the placement stitch's stripes cut through most leaves, so that about 1.8 chains shared each one and
+# a third of those links missed hold before repair. The clk flops are dealt again in whole leaves, in order
+# of each leaf's mean x. Every chain keeps its flop count and its stripe's place in that order, so the
+# lengths stay balanced and the ends stay near their ports. Only the leaf at a chain's boundary is split.
+set links 0
+set crossings_before 0
+set crossings_after 0
+set length_before 0
+set length_after 0
+set removed 0
+
+# The scan_in net and the scan_out gate of each chain stay, and every link between them is made again.
+set ends [dict create]
+dict for {index names} $chains {
+  set flops {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "chain $index: no instance $name" }
+    lappend flops $inst
+  }
+  set gate_pin "NULL"
+  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq "scan_out_${index}_gate"} { set gate_pin $iterm }
+  }
+  if {$gate_pin eq "NULL"} { error "chain $index: last flop does not drive scan_out_${index}_gate" }
+  dict set ends $index [list [[[lindex $flops 0] findITerm SI] getNet] $gate_pin]
+  set previous ""
+  foreach inst $flops {
+    set leaf [leaf_net $inst]
+    if {$previous ne "" && $leaf ne $previous} { incr crossings_before }
+    set previous $leaf
+  }
+  set length_before [expr {$length_before + [chain_length $flops]}]
+}
+
+set in_nets [dict create]
+dict for {index chain_ends} $ends { dict set in_nets [[lindex $chain_ends 0] getName] $index }
+
+set clock_chains [lrange [lsort -integer [dict keys $chains]] 0 end-1]
+set leaf_flops [dict create]
+set stripe_x {}
+foreach index $clock_chains {
+  set sum 0.0
+  foreach name [dict get $chains $index] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "chain $index: no instance $name" }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend leaf_flops [leaf_net $inst] [list $x $name]
+    set sum [expr {$sum + $x}]
+  }
+  lappend stripe_x [list $index [expr {$sum / [llength [dict get $chains $index]]}]]
+}
+set leaves {}
+dict for {leaf members} $leaf_flops {
+  set sum 0.0
+  foreach member $members { set sum [expr {$sum + [lindex $member 0]}] }
+  lappend leaves [list [expr {$sum / [llength $members]}] [lsort -integer -index 0 $members]]
+}
+set dealt {}
+foreach leaf [lsort -real -index 0 $leaves] {
+  foreach member [lindex $leaf 1] { lappend dealt [lindex $member 1] }
+}
+set start 0
+foreach stripe [lsort -real -index 1 $stripe_x] {
+  set index [lindex $stripe 0]
+  set count [llength [dict get $chains $index]]
+  dict set chains $index [lrange $dealt $start [expr {$start + $count - 1}]]
+  incr start $count
+}
+puts "Chains dealt by leaf: [dict size $leaf_flops] clk leaf nets over [llength $clock_chains] chains"
+
 # Path search
 # Every chain becomes a path from its scan_in buffer to its scan_out gate, and both ends stay where they
 # are. A link costs its length between cell centres, plus a penalty where it joins two leaf nets, because
@@ -50,27 +148,53 @@ proc chain_length {flops} {
 # 1 % of one per leaf group, and the links still come out far shorter than when the groups simply follow
 # the placement order.
 set crossing_penalty [expr {20 * $dbu}]
+
+# A link into a leaf whose clock comes at least 15 ps before the launching flop's has hold to spare, while
+# one into a leaf of the same or a later arrival missed in a third of the cases on the first tree. Such a
+# link pays a second penalty, so that the chain goes from later leaves to earlier ones where it can.
+set late_penalty [expr {40 * $dbu}]
+set early_enough 0.0
 set neighbour_count 10
 
 proc link_cost {a b} {
-  global node_x node_y node_leaf crossing_penalty
+  global node_x node_y node_leaf node_arrival crossing_penalty late_penalty early_enough
   set cost [expr {abs($node_x($a) - $node_x($b)) + abs($node_y($a) - $node_y($b))}]
-  if {$node_leaf($a) ne $node_leaf($b)} { set cost [expr {$cost + $crossing_penalty}] }
+  if {$node_leaf($a) ne $node_leaf($b)} {
+    set cost [expr {$cost + $crossing_penalty}]
+    if {$node_leaf($a) ne "" && $node_leaf($b) ne "" && $node_arrival($b) > $node_arrival($a) - $early_enough} {
+      set cost [expr {$cost + $late_penalty}]
+    }
+  }
   return $cost
 }
 
+# Costs along the path both ways, so that a reversal can count the links inside the reversed part
 proc renumber {path} {
-  global place
+  global place forward backward
   set i 0
+  set forward(0) 0
+  set backward(0) 0
+  set previous ""
   foreach node $path {
     set place($node) $i
+    if {$previous ne ""} {
+      set forward($i) [expr {$forward([expr {$i - 1}]) + [link_cost $previous $node]}]
+      set backward($i) [expr {$backward([expr {$i - 1}]) + [link_cost $node $previous]}]
+    }
+    set previous $node
     incr i
   }
 }
 
+# Change in cost of the links from position i to j when they are run the other way
+proc reversal {i j} {
+  global forward backward
+  return [expr {($forward($j) - $forward($i)) - ($backward($j) - $backward($i))}]
+}
+
 # Greedy start that empties the current leaf before it moves on
 proc greedy_path {count} {
-  global node_x node_y node_leaf
+  global node_leaf
   set left {}
   for {set node 1} {$node <= $count} {incr node} {
     lappend left $node
@@ -85,7 +209,7 @@ proc greedy_path {count} {
     }
     set best ""
     foreach node $pool {
-      set distance [expr {abs($node_x($node) - $node_x($current)) + abs($node_y($node) - $node_y($current))}]
+      set distance [link_cost $current $node]
       if {$best eq "" || $distance < $best_distance} {
         set best $node
         set best_distance $distance
@@ -157,14 +281,14 @@ proc improve {path} {
         set j $place($c)
         if {$j > $i + 1} {
           set d [lindex $path [expr {$j + 1}]]
-          set gain [expr {[link_cost $a $b] + [link_cost $c $d] - [link_cost $a $c] - [link_cost $b $d]}]
           set from [expr {$i + 1}]
           set to $j
+          set gain [expr {[link_cost $a $b] + [link_cost $c $d] - [link_cost $a $c] - [link_cost $b $d] + [reversal $from $to]}]
         } elseif {$j < $i - 1} {
           set d [lindex $path [expr {$j + 1}]]
-          set gain [expr {[link_cost $c $d] + [link_cost $a $b] - [link_cost $c $a] - [link_cost $d $b]}]
           set from [expr {$j + 1}]
           set to $i
+          set gain [expr {[link_cost $c $d] + [link_cost $a $b] - [link_cost $c $a] - [link_cost $d $b] + [reversal $from $to]}]
         } else {
           continue
         }
@@ -198,7 +322,7 @@ proc improve {path} {
             set v [lindex $path [expr {$p + 1}]]
             set base [expr {$removal + [link_cost $u $v]}]
             set forward [expr {$base - [link_cost $u $first] - [link_cost $final $v]}]
-            set backward [expr {$base - [link_cost $u $final] - [link_cost $first $v]}]
+            set backward [expr {$base - [link_cost $u $final] - [link_cost $first $v] + [reversal $i $k]}]
             if {$forward > $best_gain} { set best_gain $forward; set best [list $p 0] }
             if {$backward > $best_gain} { set best_gain $backward; set best [list $p 1] }
           }
@@ -226,12 +350,6 @@ proc improve {path} {
 set report [open $build/scan_chains_cts.txt w]
 puts $report "# chain position instance clock si_inverted"
 puts $report "# si_inverted 1: the bit at this flop's SI is the complement of the bit applied at scan_in."
-set links 0
-set crossings_before 0
-set crossings_after 0
-set length_before 0
-set length_after 0
-set removed 0
 foreach index [lsort -integer [dict keys $chains]] {
   set flops {}
   foreach name [dict get $chains $index] {
@@ -239,26 +357,13 @@ foreach index [lsort -integer [dict keys $chains]] {
     if {$inst eq "NULL"} { error "chain $index: no instance $name" }
     lappend flops $inst
   }
-  set previous ""
-  foreach inst $flops {
-    set leaf [leaf_net $inst]
-    if {$previous ne "" && $leaf ne $previous} { incr crossings_before }
-    set previous $leaf
-  }
-  set length_before [expr {$length_before + [chain_length $flops]}]
-
-  # The scan_in net and the scan_out gate stay, and every link between them is made again.
-  set in_net [[[lindex $flops 0] findITerm SI] getNet]
-  set gate_pin "NULL"
-  foreach iterm [[[[lindex $flops end] findITerm QN] getNet] getITerms] {
-    if {[[$iterm getInst] getName] eq "scan_out_${index}_gate"} { set gate_pin $iterm }
-  }
-  if {$gate_pin eq "NULL"} { error "chain $index: last flop does not drive scan_out_${index}_gate" }
+  lassign [dict get $ends $index] in_net gate_pin
 
   # Nodes of this chain
   array unset node_x
   array unset node_y
   array unset node_leaf
+  array unset node_arrival
   array unset near
   array unset place
   set driver [$in_net getFirstOutput]
@@ -270,6 +375,7 @@ foreach index [lsort -integer [dict keys $chains]] {
     set node_x($node) [expr {([$box xMin] + [$box xMax]) / 2}]
     set node_y($node) [expr {([$box yMin] + [$box yMax]) / 2}]
     set node_leaf($node) [leaf_net $inst]
+    set node_arrival($node) [clock_arrival $inst]
     incr node
   }
   lassign [$gate_pin getAvgXY] ok node_x($node) node_y($node)
@@ -319,8 +425,10 @@ foreach index [lsort -integer [dict keys $chains]] {
   puts [format "Chain %d: %d flops, %d leaf changes, %.0f um of shift links" $index $position $chain_crossings \
     [expr {double([chain_length $order]) / $dbu}]]
 
-  # Repair buffers that fed only an old link now drive nothing.
+  # Repair buffers that fed only an old link now drive nothing. A scan_in net may wait empty for its own
+  # chain, since its first flop can now be dealt to another.
   foreach old_net $old_nets {
+    if {[dict exists $in_nets [$old_net getName]]} continue
     if {[llength [$old_net getITerms]] != 1 || [llength [$old_net getBTerms]] != 0} continue
     set driver [[lindex [$old_net getITerms] 0] getInst]
     if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
