@@ -2,7 +2,7 @@
 
 set target_utilization 0.52
 set south_strip 12.0
-set west_column_fraction 0.60
+set west_column_fraction 0.68
 set macro_master fakeregfile_128x64
 set macro_rows 5
 
