@@ -63,7 +63,8 @@ set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 # Macro columns
 # Both columns sit back to back with their pins facing outwards, flush with the north edge. The west
-# column's edge at about 60% of the core width keeps the logic-heavy west region near the average density.
+# column's edge at 68% of the core width leaves the west region room for the order control beside the S stage,
+# with which it exchanges signals in the same cycle, while only the registered acknowledgments come from the east.
 set west_x [expr {$core_x0 + round($west_column_fraction * ($core_x1 - $core_x0) / $site_width) * $site_width}]
 set east_x [expr {$west_x + $macro_width}]
 set placed 0
