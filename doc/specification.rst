@@ -571,9 +571,9 @@ Macros
 ~~~~~~
 
 The ten macros form two columns of five, back to back, flush with the north
-edge. The west edge of the west column is at 60% of the core width, rounded
-to a site. At the plan outline that was x = 59.0 um. P1 put it at 76.1 um from
-the core's west edge, and L1 at about 69.2 um.
+edge. The west edge of the west column is at 68% of the core width, rounded
+to a site, which puts it at x = 81.0 um on the 117.5 um core. Up to release
+1.0 it was at 60% (x = 71.6 um in L8).
 
 * The west column holds slices 0 to 3 and ``u_header_0`` in R0, with its pins
   facing west towards the logic.
@@ -586,33 +586,47 @@ Each macro has its 210 signal pins on M4 along 31.8 um of one long edge, one
 pin every three M4 tracks. The back-to-back edges carry no pins, so the two
 columns need no channel between them.
 
-We put the columns at 60% of the width, not in the middle, because most of the
-logic is west of them. About 80% of the cells (the skids, scoreboard, matcher,
-queue table, fence control and response buffer) belong west of the columns,
-and the east region holds the east column's read capture, the east buffer and
-the acknowledgment input. At the plan outline this gave the following first
-cut (plan estimate), against an average of 44% over all free rows:
+We put the columns east of the middle because most of the logic belongs
+west of them: the skids, scoreboard, matcher, queue table, order control with
+its fence state, and the response buffer. The east region holds the east
+column's read capture, the east buffer and the acknowledgment input registers.
+
+The order control decides where the columns go. It exchanges 24 signals with
+the S stage in the same cycle (the source fields from the ingress, the write
+pass and fence execute from the scoreboard, and the saturation and fence-head
+flags back into the S-stage hold), while its only input from the east edge is
+the 33-bit acknowledgment channel, which is registered at the east pins and
+decoded a cycle before it reaches the counters. Its place is therefore west,
+beside the scoreboard, and the acknowledgments cross the columns once with a
+whole cycle to spare. With the columns at 60% the west region had no room for
+its 1,200 um2 of cells, and the placer put it east of the columns (884 of its
+886 flops in L8's placement). The S-stage hold then crossed the columns twice
+in one cycle, and the path through ``hold_s`` kept only 12 ps above the respin
+reserve. At 68% the placer puts it west unaided (51 of 886 flops east of the
+columns in the trial placement of commit ``92ca96f``), and both regions sit
+near the same density:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Free area
-     - Cells
-     - Density
-   * - west of the columns
-     - 59.0 x 180 = 10,620 um2
-     - 5,120 um2
-     - 48%
-   * - east of the columns
-     - 22.6 x 180 less the keep-out = 3,570 um2
-     - 1,280 um2
-     - 36%
+   * - Columns at
+     - West region
+     - East region
+     - ``u_order_control`` flops east
+     - ``hold_s`` reserve at placement
+   * - 60% (base placement of ``c7a0cf8``)
+     - 58% of 12,700 um2
+     - 49% of about 5,000 um2
+     - 884 of 886
+     - about 162 ps
+   * - 68% (trial placement of ``92ca96f``)
+     - about 60% (estimate)
+     - about 37% (estimate)
+     - 51 of 886
+     - 167.7 ps
 
-With the columns in the middle, the same cells put the west region near 60%
-and the east region under 20%. ``scripts/check_floorplan.tcl`` checks the
-column position (it passed on P2), but no run record reports the density by
-region yet.
+``scripts/check_floorplan.tcl`` checks the column position to within three
+points of the target.
 
 Crossing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,9 +671,13 @@ The keep-out pinches the east region at the top, beside the pin face of
 ``u_data_slice_4``. The plan, at a 98.4 um core, left a channel of only
 2.6 um between the east column and the keep-out, and put the header macro in
 the top row for that reason. With the wider measured outline the channel is
-about 15 um in P1 and about 10 um in L1 (from the outline and macro
-positions, not measured on the layout), so the flow puts slices 0 and 4 at
-the top, next to their pins, and the headers at the bottom.
+about 15 um in P1 and about 10 um in L1, and the flow put slices 0 and 4 at
+the top, next to their pins, and the headers at the bottom. With the columns
+at 68% the east column ends at x = 97.7 um and the keep-out starts at 99.7 um,
+so the channel is 1.9 um again (from the outline and macro positions, not
+measured on the layout). The keep-out blocks only M1 to M3 and the macro pins
+are on M4, so the slice 4 pins under it are reached from M4 and M5 over the
+keep-out, and the cells that drive them sit south of it.
 ``scripts/check_floorplan.tcl`` holds the placed design to the keep-out, pin,
 macro and layer rules, and passed on P2.
 

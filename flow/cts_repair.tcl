@@ -190,9 +190,9 @@ foreach inst [$block getInsts] {
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
 foreach clock {clk axi_clk} {
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set pin_x($clock) [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set clock_pin_x($clock) [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   insert_buffer -net [get_nets [[[$block findBTerm $clock] getNet] getName]] -buffer_cell BUFx12_ASAP7_75t_L \
-    -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin_net -location [list $pin_x($clock) $core_y]
+    -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin_net -location [list $clock_pin_x($clock) $core_y]
   [$block findInst ${clock}_pin_buffer] setDoNotTouch 1
 }
 
@@ -208,7 +208,7 @@ for {set round 0} {$round < 8} {incr round} {
   for {set step 0} {$step < max(1, int($difference / 40.0))} {incr step} {
     set root [[[$block findInst axi_clk_pin_buffer] findITerm Y] getNet]
     insert_buffer -net [get_nets [$root getName]] -buffer_cell $cell \
-      -buffer_name axi_clk_delay_$added -location [list $pin_x(axi_clk) $core_y]
+      -buffer_name axi_clk_delay_$added -location [list $clock_pin_x(axi_clk) $core_y]
     incr added
   }
   estimate_parasitics -placement
