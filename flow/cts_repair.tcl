@@ -188,12 +188,18 @@ foreach inst [$block getInsts] {
 # Each pin drives one BUFx12 beside it and nothing else, so that the driving cell of the constraints sees
 # the same load at both pins and the trees can be balanced from the pins.
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+# insert_buffer appends a number to the name, so the buffer is found as the pin's only load.
+proc pin_buffer {block clock} {
+  set loads [[[$block findBTerm $clock] getNet] getITerms]
+  if {[llength $loads] != 1} { error "$clock pin has [llength $loads] loads, expected its pin buffer alone" }
+  return [[lindex $loads 0] getInst]
+}
+
 foreach clock {clk axi_clk} {
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set clock_pin_x($clock) [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   insert_buffer -net [get_nets [[[$block findBTerm $clock] getNet] getName]] -buffer_cell BUFx12_ASAP7_75t_L \
     -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin_net -location [list $clock_pin_x($clock) $core_y]
-  [$block findInst ${clock}_pin_buffer] setDoNotTouch 1
 }
 
 # axi_clk against clk
@@ -206,13 +212,14 @@ for {set round 0} {$round < 8} {incr round} {
   if {$difference < 10.0} break
   set cell [expr {$difference < 25.0 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
   for {set step 0} {$step < max(1, int($difference / 40.0))} {incr step} {
-    set root [[[$block findInst axi_clk_pin_buffer] findITerm Y] getNet]
+    set root [[[pin_buffer $block axi_clk] findITerm Y] getNet]
     insert_buffer -net [get_nets [$root getName]] -buffer_cell $cell \
       -buffer_name axi_clk_delay_$added -location [list $clock_pin_x(axi_clk) $core_y]
     incr added
   }
   estimate_parasitics -placement
 }
+foreach clock {clk axi_clk} { [pin_buffer $block $clock] setDoNotTouch 1 }
 puts [format "Means after balance: clk %.1f ps at SS (%.1f at FF), axi_clk %.1f ps at SS (%.1f at FF), %d buffers" \
   [register_mean clk max] [register_mean clk min] [register_mean axi_clk max] [register_mean axi_clk min] $added]
 
@@ -264,15 +271,15 @@ dict for {name clock} $leaves {
     set input [[$leaf findITerm A] getNet]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$input getName]] -load_pins [get_pins $name/A] \
       -location $location -buffer_name port_leaf_delay_$delayed -net_name port_leaf_delay_net_$delayed
-    lappend chain port_leaf_delay_$delayed
+    lappend chain [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
     incr delayed
     lappend offsets [leaf_offset $leaf $clock]
   }
   set best [lsearch -exact -real $offsets [tcl::mathfunc::min {*}$offsets]]
 
-  # The buffers nearest the leaf go first, and their loads move back to their input nets.
-  foreach buffer_name [lreverse [lrange $chain $best end]] {
-    set buffer [$block findInst $buffer_name]
+  # The buffers nearest the leaf go first, and their loads move back to their input nets. insert_buffer
+  # appends a number to each name, so the buffers are kept as objects.
+  foreach buffer [lreverse [lrange $chain $best end]] {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
     foreach iterm [$output getITerms] {
@@ -283,7 +290,7 @@ dict for {name clock} $leaves {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  foreach buffer_name [lrange $chain 0 [expr {$best - 1}]] { [$block findInst $buffer_name] setDoNotTouch 1 }
+  foreach buffer [lrange $chain 0 [expr {$best - 1}]] { $buffer setDoNotTouch 1 }
   puts [format "%s (%s): port registers %.1f ps off the mean, %.1f ps with %d BUFx2" $name $clock \
     [lindex $offsets 0] [lindex $offsets $best] $best]
 }

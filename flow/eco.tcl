@@ -170,7 +170,7 @@ if {$mode eq "shift"} {
   set difference [expr {[clock_mean axi_clk max] - [clock_mean clk max]}]
   puts [format "axi_clk mean %.1f ps behind clk at SS" $difference]
   set chain {}
-  set net [[[$block findInst axi_clk_pin_buffer] findITerm Y] getNet]
+  set net [[[[lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0] getInst] findITerm Y] getNet]
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
