@@ -47,8 +47,14 @@ specification's limits in ``signoff/waxwing.limits.toml``.
 ``axi_clk`` is made outside the block by dividing the source of ``clk`` by two,
 so each rising edge of ``axi_clk`` lines up with a rising edge of ``clk`` at the
 pins. Both clocks are declared with their edges at 0, and the crossing between
-them is timed as an ordinary synchronous path. The clock-tree stage balances the
-two trees against each other at the crossing registers. The 2.352 ns period is
+them is timed as an ordinary synchronous path. The chip balances its two clock
+pins to one edge within a tolerance, so paths between the clocks carry 20 ps of
+pin skew either way as clock-to-clock uncertainty (55 ps for setup and 30 ps
+for hold), in both modes. Each pin is modelled as the chip's tree drives it,
+by the same driving cell with a 30 ps input edge, and the layout gives each
+pin the same single load, a ``BUFx12`` beside it. The clock-tree stage then
+balances the two trees from the pins, with the register means within 10 ps at
+SS. The 2.352 ns period is
 exactly twice 1.176 ns, which is the 425 MHz of the requirements rounded to the
 picosecond.
 

@@ -48,9 +48,27 @@ if {$open == 0} {
   exit
 }
 
+# Clock nets under the tree's non-default rule
+# The router reads routed wires back without their taper marks, so the default-rule pin vias of these nets
+# break the rule's double spacing. On a routed database that held its first three passes at about 1,330
+# markers, which only the fourth pass cleared, an hour at this size. The rule is held off nets that keep
+# their wires for this route and put back before the database is written. A freed clock net keeps its rule.
+set held_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "ECO route: non-default rule held off [expr {[llength $held_rules] / 2}] routed nets"
+
 if {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
   puts "ECO route stopped: $message"
   exit [expr {[string match *1231* $message] ? 3 : 1}]
+}
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
 }
 check_antennas -report_file $reports/eco_antennas.log
 write_db $build/5_3_eco.odb
