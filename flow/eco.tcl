@@ -130,9 +130,14 @@ proc remove_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    # A held load, such as a macro tap's next delay buffer, is released only for the move.
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $input
+    $load setDoNotTouch $held
   }
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
@@ -292,6 +297,73 @@ if {$mode eq "shift"} {
       [expr {$best_cell eq "" ? "no delay cell" : $best_cell}]]
   }
   puts "Port register leaves: $delayed delay cells inserted"
+
+  # Delay chains of the tree stage
+  # The tree stage counts only the port registers on the buffer that it delays. Where that buffer drives
+  # further buffers, their port registers move as well and can come out late. The chain loses buffers
+  # from its end, one at a time, while that brings the whole subtree's port registers nearer the mean.
+  proc subtree_offset {inst clock} {
+    global port_instances mean
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set worst 0.0
+    set queue [list [[$inst findITerm Y] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend queue [[$load findITerm Y] getNet]
+        } elseif {[dict exists $port_instances [$load getName]]} {
+          set pin [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+          set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
+        }
+      }
+    }
+    return $worst
+  }
+
+  # The chains' last buffers and the tree buffers that they drive are named first, since the trim
+  # destroys instances.
+  set chain_ends {}
+  foreach inst [$block getInsts] {
+    if {![string match port_leaf_delay* [$inst getName]]} continue
+    set next ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { set next [$iterm getInst] }
+    }
+    if {$next eq "" || [string match port_leaf_delay* [$next getName]]} continue
+    lappend chain_ends [$inst getName] [$next getName]
+  }
+
+  set trimmed 0
+  foreach {end_name next_name} $chain_ends {
+    set end [$block findInst $end_name]
+    set next [$block findInst $next_name]
+    set clock [expr {[string match *axi_clk* $next_name] ? "axi_clk" : "clk"}]
+    set before [subtree_offset $next $clock]
+    set best $before
+    while {$end ne "" && [string match port_leaf_delay* [$end getName]]} {
+      set input [[$end findITerm A] getNet]
+      set driver [[$input getFirstOutput] getInst]
+      lassign [$end getLocation] x y
+      remove_buffer $end
+      set offset [subtree_offset $next $clock]
+      if {$offset >= $best} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$input getName]] \
+          -load_pins [get_pins [$next getName]/A] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name port_leaf_delay_kept -net_name port_leaf_delay_kept_net
+        break
+      }
+      set best $offset
+      incr trimmed
+      set end $driver
+    }
+    puts [format "%s (%s): subtree port registers %.1f ps off the mean, %.1f ps after the trim" $next_name \
+      $clock $before $best]
+  }
+  puts "Delay chains: $trimmed buffers removed"
 
   # Port budgets follow the tree
   constraints

@@ -60,3 +60,47 @@ What was not done
 
 The ECO route therefore still takes about an hour, and B1's route of the
 changed nets will take as long.
+
+Cause, found later (E1G)
+------------------------
+
+The markers belong to nets with a non-default rule. The tree builder gives
+the clock nets one by default (``CTS_NDR_0``, default widths at double
+spacing, 36 nm on M1 to M3 against 18 nm), and the router draws their pin
+vias and their short M1 and M2 pieces with the default rule, marked as
+tapered. The routed database keeps the wires but not the taper marks, so a
+router that reads it back holds those pieces to the double spacing. At a
+clock buffer's input the via's M1 landing then stands 34 nm from the pin's
+next stub and 18 nm from the cell's own M1 obstruction, which passes the
+default rule and fails the non-default one. The second gap lies inside the
+cell, so only a rip-up and redraw clears it, and the router does that from its
+fourth pass.
+
+This was shown on the kit's example design ``gcd`` built by the stock flow on
+this machine, not on Waxwing-OE (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route of the routed ``gcd`` database
+     - Markers in the first pass
+   * - read back and routed again
+     - 4, M1 spacing, each on ``clknet_0_clk``
+   * - the same, with the rule taken off the two clock nets
+     - 0
+   * - written as DEF, read back with guides, routed again
+     - the same 4
+   * - routed again in the session that routed it
+     - 0
+   * - five nets freed, rule kept
+     - 4, 4, 4, then 0 markers, four passes, 16 s
+   * - five nets freed, rule held off the routed nets
+     - 0 markers, one pass, 3 s, clock wires unchanged
+
+``flow/eco_route.tcl`` now holds the rule off every net that keeps its wires
+while the router runs and puts it back before the database is written. A
+freed clock net keeps its rule. A new wire can then pass a clock wire at the
+default spacing, which the kit's rules allow and only the tree's own rule
+forbids. That the 546 M1 and 781 M2 markers of Waxwing-OE are all of this
+kind was not checked marker by marker. The route of L9 is the first to run
+with the change (``runs/l9_release_1_1.rst``).
