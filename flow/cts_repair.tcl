@@ -226,9 +226,9 @@ puts [format "Means after balance: clk %.1f ps at SS (%.1f at FF), axi_clk %.1f 
 # Port register leaves
 # Sign-off holds every port register within 5% of the period of its clock's register mean at each corner.
 # The tree builder balances gated branches only coarsely, and on L7 a leaf behind an ingress slot's clock
-# gate came out 68.8 ps early at SS. A leaf whose earliest port register is over 40 ps early at SS gets one
-# to four BUFx2 in front of its buffer, as many as leave its port registers closest to the mean at SS and
-# FF. Buffers rather than HB delay cells keep the leaf's input edge sharp.
+# gate came out 68.8 ps early at SS. A tree buffer that drives a port register over 40 ps early at SS gets
+# one to four BUFx2 in front of it, as many as leave every port register below it closest to the mean at SS
+# and FF. Buffers rather than HB delay cells keep the leaf's input edge sharp.
 source flow/port_registers.tcl
 set port_instances [port_registers $block]
 set leaves [dict create]
@@ -246,16 +246,25 @@ foreach clock {clk axi_clk} {
   }
 }
 
+# A tree buffer can drive further buffers as well as registers, so every port register below it counts.
 proc leaf_offset {leaf clock} {
   global port_instances mean
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set worst 0.0
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $port_instances [$inst getName]] || [$iterm getIoType] ne "INPUT"} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
+  set queue [list [[$leaf findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[dict exists $port_instances [$inst getName]]} {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
+      }
+    }
   }
   return $worst
 }
