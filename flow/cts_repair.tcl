@@ -231,42 +231,15 @@ puts [format "Means after balance: clk %.1f ps at SS (%.1f at FF), axi_clk %.1f 
 # and FF. Buffers rather than HB delay cells keep the leaf's input edge sharp.
 source flow/port_registers.tcl
 set port_instances [port_registers $block]
-set leaves [dict create]
 foreach clock {clk axi_clk} {
   set mean($clock,max) [register_mean $clock max]
   set mean($clock,min) [register_mean $clock min]
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![dict exists $port_instances [$inst getName]]} continue
-    set late [arrival $pin max]
-    if {$late eq "" || $mean($clock,max) - $late <= 40.0} continue
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    dict set leaves [[$driver getInst] getName] $clock
-  }
 }
+set leaves [early_port_buffers 40.0]
 
-# A tree buffer can drive further buffers as well as registers, so every port register below it counts.
 proc leaf_offset {leaf clock} {
-  global port_instances mean
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set worst 0.0
-  set queue [list [[$leaf findITerm Y] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[dict exists $port_instances [$inst getName]]} {
-        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
-      }
-    }
-  }
-  return $worst
+  return [port_subtree_offset $leaf $clock]
 }
 
 set delayed 0

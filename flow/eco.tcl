@@ -237,34 +237,14 @@ if {$mode eq "shift"} {
   # clock gate came out 68.8 ps early at SS. A leaf whose earliest port register is over 50 ps early gets
   # the delay cell in front of its buffer that leaves its port registers closest to the mean at SS and FF.
   set port_instances [port_registers $block]
-  set leaves [dict create]
   foreach clock {clk axi_clk} {
     set mean($clock,max) [clock_mean $clock max]
     set mean($clock,min) [clock_mean $clock min]
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![dict exists $port_instances [$inst getName]]} continue
-      set late [arrival $pin max]
-      if {$late eq "" || $mean($clock,max) - $late <= 50.0} continue
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-      dict set leaves [[$driver getInst] getName] $clock
-    }
   }
+  set leaves [early_port_buffers 50.0]
 
-  # The arrivals are searched again after each edit only when a slack is asked for.
   proc leaf_offset {leaf clock} {
-    global port_instances mean
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
-    set worst 0.0
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $port_instances [$inst getName]] || [$iterm getIoType] ne "INPUT"} continue
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
-    }
-    return $worst
+    return [port_subtree_offset $leaf $clock]
   }
 
   set delayed 0
@@ -302,28 +282,6 @@ if {$mode eq "shift"} {
   # The tree stage counts only the port registers on the buffer that it delays. Where that buffer drives
   # further buffers, their port registers move as well and can come out late. The chain loses buffers
   # from its end, one at a time, while that brings the whole subtree's port registers nearer the mean.
-  proc subtree_offset {inst clock} {
-    global port_instances mean
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
-    set worst 0.0
-    set queue [list [[$inst findITerm Y] getNet]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set load [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
-          lappend queue [[$load findITerm Y] getNet]
-        } elseif {[dict exists $port_instances [$load getName]]} {
-          set pin [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
-          set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
-        }
-      }
-    }
-    return $worst
-  }
-
   # The chains' last buffers and the tree buffers that they drive are named first, since the trim
   # destroys instances.
   set chain_ends {}
@@ -342,14 +300,14 @@ if {$mode eq "shift"} {
     set end [$block findInst $end_name]
     set next [$block findInst $next_name]
     set clock [expr {[string match *axi_clk* $next_name] ? "axi_clk" : "clk"}]
-    set before [subtree_offset $next $clock]
+    set before [port_subtree_offset $next $clock]
     set best $before
     while {$end ne "" && [string match port_leaf_delay* [$end getName]]} {
       set input [[$end findITerm A] getNet]
       set driver [[$input getFirstOutput] getInst]
       lassign [$end getLocation] x y
       remove_buffer $end
-      set offset [subtree_offset $next $clock]
+      set offset [port_subtree_offset $next $clock]
       if {$offset >= $best} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$input getName]] \
           -load_pins [get_pins [$next getName]/A] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \

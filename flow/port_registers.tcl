@@ -77,3 +77,46 @@ proc port_registers {block} {
   }
   return $found
 }
+
+# Tree buffers that drive a port register more than threshold ps ahead of its clock's register mean at SS.
+# They use the caller's arrival proc, port_instances and mean(CLOCK,max|min).
+proc early_port_buffers {threshold} {
+  global port_instances mean
+  set found [dict create]
+  foreach clock {clk axi_clk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![dict exists $port_instances [$inst getName]]} continue
+      set late [arrival $pin max]
+      if {$late eq "" || $mean($clock,max) - $late <= $threshold} continue
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+      dict set found [[$driver getInst] getName] $clock
+    }
+  }
+  return $found
+}
+
+# Worst distance from the mean at SS and FF over every port register below a tree buffer, which can drive
+# further buffers as well as registers
+proc port_subtree_offset {buffer clock} {
+  global port_instances mean
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set worst 0.0
+  set queue [list [[$buffer findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[dict exists $port_instances [$inst getName]]} {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, abs([arrival $pin max] - $mean($clock,max)), abs([arrival $pin min] - $mean($clock,min)))}]
+      }
+    }
+  }
+  return $worst
+}
