@@ -1,19 +1,7 @@
 # Liberty view of the final database at one corner, with the clock crossing that the view leaves out
 # One corner a session, because with several loaded the fast view gets the slow corner's clock to output.
 
-set corner $::env(CORNER)
-set views $::env(VIEWS_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(NUM_CORES)
-
-# Kit views of the corner
-# The flow's setup.tcl knows only SS and FF, so the same LVT and SLVT files are found here by corner name.
-# The register file has a typical view only, which serves every corner.
-source $platform/liberty_suppressions.tcl
-set libs [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${corner}_nldm_*.lib*]]
-if {[llength $libs] != 10} { error "expected 10 cell libraries at $corner, found [llength $libs]" }
-foreach lib $libs { read_liberty $lib }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+source flow/views_corner.tcl
 
 read_db $::env(VIEWS_SOURCE)/6_final.odb
 read_spef $views/waxwing.spef

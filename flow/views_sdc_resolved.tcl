@@ -2,19 +2,7 @@
 # One corner a session, so that at_mean_arrival picks the register nearest the mean at this corner alone.
 
 set mode $::env(MODE)
-set corner $::env(CORNER)
-set views $::env(VIEWS_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(NUM_CORES)
-
-# Kit views of the corner
-# The RVT buffer view is read only for the port driver that the constraints name.
-source $platform/liberty_suppressions.tcl
-set libs [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${corner}_nldm_*.lib*]]
-if {[llength $libs] != 10} { error "expected 10 cell libraries at $corner, found [llength $libs]" }
-foreach lib $libs { read_liberty $lib }
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+source flow/views_corner.tcl
 
 read_db $::env(VIEWS_SOURCE)/6_final.odb
 read_spef $views/waxwing.spef

@@ -58,17 +58,17 @@ $(VIEWS_DIR)/waxwing.spef: $(VIEWS_DIR)/source.sha flow/setup.tcl flow/extract.t
 # Constraints, one file for each mode and corner
 # The port budgets of the mode's SDC take their reference register from the layout at each corner, and
 # these views hold that register's pin written out.
-$(VIEWS_DIR)/waxwing_func_%.sdc: $(VIEWS_DIR)/waxwing.spef constraints/func.sdc flow/views_sdc_resolved.tcl
+$(VIEWS_DIR)/waxwing_func_%.sdc: $(VIEWS_DIR)/waxwing.spef constraints/func.sdc flow/views_sdc_resolved.tcl flow/views_corner.tcl
 	$(call view_step,$(VIEW_SESSION) MODE=func CORNER=$* $(OPENROAD) flow/views_sdc_resolved.tcl)
 
-$(VIEWS_DIR)/waxwing_shift_%.sdc: $(VIEWS_DIR)/waxwing.spef constraints/shift.sdc flow/views_sdc_resolved.tcl
+$(VIEWS_DIR)/waxwing_shift_%.sdc: $(VIEWS_DIR)/waxwing.spef constraints/shift.sdc flow/views_sdc_resolved.tcl flow/views_corner.tcl
 	$(call view_step,$(VIEW_SESSION) MODE=shift CORNER=$* $(OPENROAD) flow/views_sdc_resolved.tcl)
 
 $(VIEWS_DIR)/waxwing_func_views.sdc: constraints/func.sdc scripts/views_sdc.tcl
 	$(call view_step,tclsh scripts/views_sdc.tcl $< $@)
 
 # Liberty, one corner a session
-$(VIEWS_DIR)/waxwing_%.lib: $(VIEWS_DIR)/waxwing.spef $(VIEWS_DIR)/waxwing_func_views.sdc flow/views_liberty.tcl
+$(VIEWS_DIR)/waxwing_%.lib: $(VIEWS_DIR)/waxwing.spef $(VIEWS_DIR)/waxwing_func_views.sdc flow/views_liberty.tcl flow/views_corner.tcl
 	$(call view_step,$(VIEW_SESSION) CORNER=$* $(OPENROAD) flow/views_liberty.tcl)
 	@test -s $(VIEWS_DIR)/clock_crossing_$*.rpt || { echo "views: no clock crossing report at $*"; rm -f $@; exit 1; }
 	@grep '^Crossing' $(BUILD)/logs/views_$(VIEWS_REVISION)_$(notdir $@).log
