@@ -343,3 +343,110 @@ ended with SIGNOFF FAIL on one port register's clock at SS, listed in
      - ``pipeline_any_fence`` ("deadlock"), ``pipeline_fence`` and
        ``pipeline_fence_deep`` (fixed rule), ``+test=model_cases`` (MC10)
      - bench, model
+
+Release 1.1
+-----------
+
+Release 1.0 was read once more as a chip team would read the hand-off, and
+seven cases came out of it. Each was fixed at its cause in the flow or the
+views, and run L9 (``runs/l9_release_1_1.rst``) rebuilt A0 with every fix from
+an empty build folder. B1 was not rebuilt in L9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - H1
+     - Both clock pins were driven by the same ``BUFx4`` cell in the SDC,
+       whose delay follows each pin's load, so the two trees were balanced
+       for that cell and not for the pins. With aligned edges at the pins,
+       hold from ``clk`` to ``axi_clk`` missed by up to 11.1 ps, and the chip
+       was asked to hold ``axi_clk`` 11.1 to 30 ps ahead of ``clk``, a window
+       that leaves out zero skew.
+     - serious
+     - Both pins are driven by the same cell with a 30 ps edge, and each pin
+       has one load, a ``BUFx12`` beside it, so the driver's delay is equal
+       at both and the trees are balanced from the pins. Paths between the
+       clocks carry 20 ps of pin skew either way as clock-to-clock
+       uncertainty, in both modes.
+     - sign-off timing in both modes; the views' crossing report at SS, TT
+       and FF with the ``axi_clk`` source 20 ps early and 20 ps late
+     - see L9
+   * - H2
+     - The view SDCs sourced sign-off's helper file at its machine path to
+       pick the port budgets' reference register, so a chip's tool could not
+       read them.
+     - serious
+     - One SDC a mode and corner, written by ``write_sdc`` from the loaded
+       layout with the reference pins resolved
+       (``flow/views_sdc_resolved.tcl``).
+     - ``make check-view-sdc`` reads each with the view netlist in a plain
+       OpenSTA session that has no helper, and
+       ``check-view-sdc-negative`` must see it reject ``constraints/func.sdc``
+       and a view with one pin renamed
+     - tried on the clock-tree database of the base build (placement
+       parasitics); see L9
+   * - H3
+     - REL had 3,503 hold buffers, 5.8% of the cells, 1,962 of them on scan
+       links although the chains were reordered by clock leaf.
+     - minor
+     - The stripes of the placement stitch cut through most leaves, so about
+       1.8 chains shared each leaf and the reorder, which stays inside a
+       chain, kept 2,868 leaf changes. A link between leaves sees the
+       derates of both branches below their common buffer, and a third of
+       them missed hold before repair. The chains are now dealt again by
+       whole leaves after the tree, and a link into a leaf that is not
+       clocked earlier pays a penalty. The 1,218 west inputs that miss hold
+       before repair are left as they are: their budget counts from the
+       mean register with a minimum of 0, and the 5% derates on both clock
+       paths, which share only the root, take about 20 ps at FF.
+     - ``make report-hold-buffers`` by group, ``check-scan-final``
+       (16 chains shift in simulation)
+     - see L9
+   * - H4
+     - Hold at FF was +1.6 ps and the clock-pin slew 59.1 ps against 60,
+       both from the ECO's delay cell in front of an early skid leaf, whose
+       new nets it read without wire parasitics.
+     - minor
+     - The port register leaves are met in the tree stage, with ``BUFx2``
+       in front of a leaf more than 40 ps early at SS, and the ECO keeps
+       4.5 ps of hold margin in both modes.
+     - sign-off hold, port skew and clock slew
+     - see L9
+   * - H5
+     - The A0 ECO route took three tries of 31 to 50 minutes. Every routed
+       database that is read back shows about 1,330 markers, which the router
+       keeps through its three incremental passes.
+     - minor
+     - The markers come from the clock nets' non-default rule, whose taper
+       marks the database does not keep (E1G in ``runs/e1_eco_route.rst``).
+       The ECO route holds the rule off routed nets while it runs.
+     - the ECO route's log (passes and markers), ``make check-layout``, the
+       sign-off's DRC and routing checks
+     - see L9
+   * - H6
+     - B1's mask cost was not stated, although its route may move wires of
+       unchanged nets on any layer.
+     - minor
+     - ``make b1-mask-diff`` compares A0's and B1's GDS layer by layer
+       (shapes only in each, XOR area), and ``b1-mask-diff-negative`` must see
+       it report exactly one moved wire's layer and nothing against itself.
+     - the B1 record
+     - tried on a stream of the base build's clock-tree database; not run on
+       B1, which L9 did not rebuild
+   * - H7
+     - ``u_order_control`` was placed east of the macro columns, where the
+       floorplan puts the fence control west.
+     - minor
+     - It exchanges 24 signals with the S stage in the same cycle and takes
+       only the registered acknowledgments from the east, so west is right.
+       The columns moved from 60% to 68% of the core width, and the placer
+       puts it west unaided.
+     - ``scripts/check_floorplan.tcl`` (column at 68%), placement record
+     - trial placement of ``92ca96f`` (51 of 886 flops east); see L9

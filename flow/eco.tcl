@@ -300,8 +300,8 @@ if {$mode eq "shift"} {
     set end [$block findInst $end_name]
     set next [$block findInst $next_name]
     set clock [expr {[string match *axi_clk* $next_name] ? "axi_clk" : "clk"}]
-    set before [port_subtree_offset $next $clock]
-    set best $before
+    set chain_offset [port_subtree_offset $next $clock]
+    set best $chain_offset
     while {$end ne "" && [string match port_leaf_delay* [$end getName]]} {
       set input [[$end findITerm A] getNet]
       set driver [[$input getFirstOutput] getInst]
@@ -319,7 +319,7 @@ if {$mode eq "shift"} {
       set end $driver
     }
     puts [format "%s (%s): subtree port registers %.1f ps off the mean, %.1f ps after the trim" $next_name \
-      $clock $before $best]
+      $clock $chain_offset $best]
   }
   puts "Delay chains: $trimmed buffers removed"
 
