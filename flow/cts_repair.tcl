@@ -227,8 +227,9 @@ puts [format "Means after balance: clk %.1f ps at SS (%.1f at FF), axi_clk %.1f 
 # Sign-off holds every port register within 5% of the period of its clock's register mean at each corner.
 # The tree builder balances gated branches only coarsely, and on L7 a leaf behind an ingress slot's clock
 # gate came out 68.8 ps early at SS. A tree buffer that drives a port register over 40 ps early at SS gets
-# one to four BUFx2 in front of it, as many as leave every port register below it closest to the mean at SS
-# and FF. Buffers rather than HB delay cells keep the leaf's input edge sharp.
+# one to four BUFx4 in front of it, as many as leave every port register below it closest to the mean at SS
+# and FF. Buffers rather than HB delay cells keep the tree buffer's input edge sharp, and a BUFx2 was too
+# weak for it: on L9 a BUFx12 behind one gave 78 ps of clock-pin slew at TT.
 source flow/port_registers.tcl
 set port_instances [port_registers $block]
 foreach clock {clk axi_clk} {
@@ -251,7 +252,7 @@ dict for {name clock} $leaves {
   set chain {}
   for {set count 1} {$count <= 4} {incr count} {
     set input [[$leaf findITerm A] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$input getName]] -load_pins [get_pins $name/A] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$input getName]] -load_pins [get_pins $name/A] \
       -location $location -buffer_name port_leaf_delay_$delayed -net_name port_leaf_delay_net_$delayed
     lappend chain [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
     incr delayed
@@ -273,7 +274,7 @@ dict for {name clock} $leaves {
     odb::dbNet_destroy $output
   }
   foreach buffer [lrange $chain 0 [expr {$best - 1}]] { $buffer setDoNotTouch 1 }
-  puts [format "%s (%s): port registers %.1f ps off the mean, %.1f ps with %d BUFx2" $name $clock \
+  puts [format "%s (%s): port registers %.1f ps off the mean, %.1f ps with %d BUFx4" $name $clock \
     [lindex $offsets 0] [lindex $offsets $best] $best]
 }
 estimate_parasitics -placement

@@ -282,6 +282,18 @@ if {$mode eq "shift"} {
   # The tree stage counts only the port registers on the buffer that it delays. Where that buffer drives
   # further buffers, their port registers move as well and can come out late. The chain loses buffers
   # from its end, one at a time, while that brings the whole subtree's port registers nearer the mean.
+  # A delay buffer that drives a tree buffer must be strong enough for its input edge. The tree stage of L9
+  # used BUFx2, and its BUFx12 then gave 78 ps of clock-pin slew at TT, so any BUFx2 of a chain becomes BUFx4.
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match port_leaf_delay* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} continue
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+    $inst setDoNotTouch 1
+    incr resized
+  }
+  puts "Delay chains: $resized BUFx2 resized to BUFx4"
+
   # The chains' last buffers and the tree buffers that they drive are named first, since the trim
   # destroys instances.
   set chain_ends {}
@@ -309,7 +321,7 @@ if {$mode eq "shift"} {
       remove_buffer $end
       set offset [port_subtree_offset $next $clock]
       if {$offset >= $best} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$input getName]] \
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$input getName]] \
           -load_pins [get_pins [$next getName]/A] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
           -buffer_name port_leaf_delay_kept -net_name port_leaf_delay_kept_net
         break
