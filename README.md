@@ -9,11 +9,55 @@ at 850 MHz, with ten 128x64 register-file macros, full scan, clock gating and
 spare cells. Both revisions are built here: A0, and B1, a metal-only respin of
 A0 with two changes made from spare cells in routing and via layers alone.
 
-![Units of the routed layout, run L8](runs/l8_units.png)
+![Units of the routed layout, run L9](runs/l9_units.png)
+
+## Release 1.1, in progress
+
+Release 1.1 answers issue 14's reading of the hand-off and is **not signed
+off yet**. Its fixes are in the flow and the views on `main`:
+
+- Clock pins: each pin drives one `BUFx12` beside it, both pins have the same
+  driving cell with a 30 ps edge, the trees are balanced from the pins, and
+  every path between `clk` and `axi_clk` carries 20 ps of pin skew either way
+  in both modes. The chip no longer has to hold a skew window.
+- View SDCs: one file a mode and corner from `write_sdc` with the reference
+  registers resolved, and `make check-view-sdc` that reads each with the view
+  netlist and no sign-off helper (with its negative target).
+- Scan chains dealt again by clock leaf after the tree: scan-link hold buffers
+  1,962 to 874.
+- Port register leaves met in the tree stage (`BUFx4` in front of an early
+  tree buffer), and the ECO's hold margin at 4.5 ps in both modes.
+- ECO route without the clock nets' non-default rule, which removed the
+  markers of a routed database that is read back (E1G in
+  `runs/e1_eco_route.rst`): 18 minutes against REL's 117.
+- `make b1-mask-diff`, A0 against B1 layer by layer.
+- Macro columns at 68% of the core width, so `u_order_control` sits west
+  beside the S stage, as the specification's floorplan now says with its
+  reason.
+
+Run L9 (`runs/l9_release_1_1.rst`) rebuilt A0 with them from an empty build
+folder and failed sign-off on one item only, a clock-pin slew of 78.07 ps at
+TT on 8 pins behind a `BUFx2` delay chain, which commit `6090afb` fixes.
+L9E repeats L9's ECO with that fix. The release run, one `make signoff` from a
+clean checkout of the release commit, has not been started.
+
+| Item | REL (1.0, A0) | L9 (A0) |
+|---|---|---|
+| Setup, func at SS | +12.1 ps | +7.2 ps |
+| Hold at FF, both modes | +1.6 ps | +4.6 ps |
+| `clk` port skew at SS (limit 58.8) | 43.7 ps | 46.5 ps |
+| Clock-pin slew at TT (limit 60) | 59.1 ps | 78.07 ps, fail |
+| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way timed in the SDC |
+| Hold buffers | 3,503 (1,962 on scan links) | 2,994 (874 on scan links) |
+| Cells, cell area | 60,702, 10,823 um2 | 60,243, 10,769 um2 |
+| Power at TT (estimate, typical-only macro views) | 65.99 mW | 65.94 mW |
+| ECO route | 3 tries, 117 min | 2 tries, 18 min |
+| `u_order_control` | east of the columns | west of the columns |
 
 ## Release 1.0
 
-**Both revisions are signed off.** Release 1.0 is commit `b01c0df`, and its
+**Both revisions are signed off.** Release 1.0 is commit `b01c0df`, and it
+stays buildable from that commit, and its
 run REL (`runs/release_1_0.rst`) is one `make signoff THREADS=12` that ended
 in SIGNOFF PASS for A0 (`signoff/waxwing.toml`) and for B1
 (`signoff/waxwing_b1.toml`), each once with `--record` and once with
@@ -94,19 +138,17 @@ Closed:
 
 Open:
 
-- Thin margins: hold at FF is +1.6 ps (A0) and +1.4 ps (B1), on the paths
-  into the delayed skid leaf, because the ECO reads new nets without wire
-  parasitics. The clock-pin slew on that leaf is 59.1 ps against 60.
-- The ECO route still takes 40 to 50 minutes a try, and A0's stopped twice
-  with DRT-1231 on the same two flops in L7 and L8 (five tries are allowed).
-  Routing only the changed nets with every other wire held (E2,
-  `runs/e2_held_route.rst`, `make b1-route-held`) took 12.6 minutes but left
-  5 corner-spacing markers in the router's own box check, so it is not used.
-- `clk` and `axi_clk` are balanced for the SDC's BUFx4 driving cells on both
-  pins, so the chip must bring `axi_clk` ahead of `clk` by the window in
-  `doc/integration.rst`.
-- `u_order_control` is placed east of the macro columns, where the
-  specification's floorplan puts fence control west of them.
+- Release 1.1 is not signed off (above). L9's clock-pin slew miss is fixed in
+  the flow but signed off only if L9E passes, and B1 on the release 1.1 A0 and
+  the release run are still to come.
+- The 1,190 hold buffers on the west inputs stay: their budget counts from the
+  mean register with a minimum of 0, and the derates of two clock paths that
+  share only the root take about 20 ps at FF. The port skew limit leaves no
+  room to clock those registers earlier.
+- The ECO route still stops once at pin access with DRT-1231 on an untouched
+  flop (L9: `u_scoreboard.gen_entry[17].mask_q[6]/D`) whose neighbours and
+  nets the ECO did not change. The cause is not known. A stop now costs 4
+  minutes, and the second try routes.
 - The respin reserve covers `hold_s` and `forward_s` but not the same-source
   compare, which B1E showed. B1 closed by taking the signal where it is made.
 - One surviving mutant (104) and the bench weaknesses in
@@ -127,7 +169,8 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 | `make check-scan`, `make check-xcheck` | our own scan shift simulation and four-state reset simulation, each with a `-negative` target that must fail |
 | `make check-reserve` | our own check of the 150 ps respin reserve, with a `-negative` target that must fail |
 | `make route`, `make eco`, `make gds` | detailed route, the timing ECO on the routed database, and the final database with its GDS; with `ECO=0` the final stage takes the route as it stands |
-| `make signoff` | release 1.0: A0 and B1 to GDS, every own check, both sign-offs with `--record`, then both with `--release` |
+| `make signoff` | A0 and B1 to GDS, every own check, both sign-offs with `--record`, then both with `--release` |
+| `make check-view-sdc`, `make b1-mask-diff` | the view SDCs read alone with the view netlist, and A0's GDS against B1's layer by layer, each with a `-negative` target that must fail |
 | `make views` | the hand-off views of both revisions into `build/waxwing/views/a0` and `b1` (`make view-files` builds one) |
 | `make b1-route-held` | the E2 route of B1's changed nets alone with every other wire held, not used by the flow |
 | `make bench-b1`, `make bench-b1-negative` | the B1 bench on the patched RTL, and its B1 cases on A0, which must fail |
