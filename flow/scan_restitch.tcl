@@ -107,16 +107,24 @@ set in_nets [dict create]
 dict for {index chain_ends} $ends { dict set in_nets [[lindex $chain_ends 0] getName] $index }
 
 set clock_chains [lrange [lsort -integer [dict keys $chains]] 0 end-1]
+# Spare flops stay on the chain that the placement stitch gave them, so that a respin that uses one finds
+# it where the chain lists of earlier runs put it.
 set leaf_flops [dict create]
 set stripe_x {}
+set spares [dict create]
 foreach index $clock_chains {
   set sum 0.0
+  dict set spares $index {}
   foreach name [dict get $chains $index] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "chain $index: no instance $name" }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    dict lappend leaf_flops [leaf_net $inst] [list $x $name]
+    if {[string match spare_* $name]} {
+      dict lappend spares $index $name
+    } else {
+      dict lappend leaf_flops [leaf_net $inst] [list $x $name]
+    }
     set sum [expr {$sum + $x}]
   }
   lappend stripe_x [list $index [expr {$sum / [llength [dict get $chains $index]]}]]
@@ -134,8 +142,8 @@ foreach leaf [lsort -real -index 0 $leaves] {
 set start 0
 foreach stripe [lsort -real -index 1 $stripe_x] {
   set index [lindex $stripe 0]
-  set count [llength [dict get $chains $index]]
-  dict set chains $index [lrange $dealt $start [expr {$start + $count - 1}]]
+  set count [expr {[llength [dict get $chains $index]] - [llength [dict get $spares $index]]}]
+  dict set chains $index [concat [lrange $dealt $start [expr {$start + $count - 1}]] [dict get $spares $index]]
   incr start $count
 }
 puts "Chains dealt by leaf: [dict size $leaf_flops] clk leaf nets over [llength $clock_chains] chains"
