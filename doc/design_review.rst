@@ -350,7 +350,7 @@ Release 1.1
 Release 1.0 was read once more as a chip team would read the hand-off, and
 seven cases came out of it. Each was fixed at its cause in the flow or the
 views, and run L9 (``runs/l9_release_1_1.rst``) rebuilt A0 with every fix from
-an empty build folder. B1 was not rebuilt in L9.
+an empty build folder and B1 on it. Neither is signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +377,9 @@ an empty build folder. B1 was not rebuilt in L9.
        uncertainty, in both modes.
      - sign-off timing in both modes; the views' crossing report at SS, TT
        and FF with the ``axi_clk`` source 20 ps early and 20 ps late
-     - see L9
+     - L9: sign-off setup and hold met in both modes with the 20 ps (setup
+       +7.2 ps, hold +4.6 ps), ``axi_clk`` mean 4.6 ps from ``clk``'s at SS.
+       The crossing report was not made: no L9 view was built
    * - H2
      - The view SDCs sourced sign-off's helper file at its machine path to
        pick the port budgets' reference register, so a chip's tool could not
@@ -391,7 +393,8 @@ an empty build folder. B1 was not rebuilt in L9.
        ``check-view-sdc-negative`` must see it reject ``constraints/func.sdc``
        and a view with one pin renamed
      - tried on the clock-tree database of the base build (placement
-       parasitics); see L9
+       parasitics), where each view read alone gave the same port slacks as
+       the mode's SDC with the helper; not run on a routed database
    * - H3
      - REL had 3,503 hold buffers, 5.8% of the cells, 1,962 of them on scan
        links although the chains were reordered by clock leaf.
@@ -408,7 +411,9 @@ an empty build folder. B1 was not rebuilt in L9.
        paths, which share only the root, take about 20 ps at FF.
      - ``make report-hold-buffers`` by group, ``check-scan-final``
        (16 chains shift in simulation)
-     - see L9
+     - L9: leaf changes 2,868 to 1,594, scan-link hold buffers 1,962 to 874
+       (55% fewer), 2,994 hold buffers in all against 3,490; every chain
+       shifts in simulation
    * - H4
      - Hold at FF was +1.6 ps and the clock-pin slew 59.1 ps against 60,
        both from the ECO's delay cell in front of an early skid leaf, whose
@@ -418,7 +423,9 @@ an empty build folder. B1 was not rebuilt in L9.
        in front of a leaf more than 40 ps early at SS, and the ECO keeps
        4.5 ps of hold margin in both modes.
      - sign-off hold, port skew and clock slew
-     - see L9
+     - L9: hold +4.6 ps at FF in both modes, port skew 46.5 ps at SS; clock
+       slew 78.07 ps at TT on 8 pins behind a ``BUFx2`` chain, a fail, fixed
+       by ``BUFx4`` in ``6090afb``
    * - H5
      - The A0 ECO route took three tries of 31 to 50 minutes. Every routed
        database that is read back shows about 1,330 markers, which the router
@@ -429,7 +436,9 @@ an empty build folder. B1 was not rebuilt in L9.
        The ECO route holds the rule off routed nets while it runs.
      - the ECO route's log (passes and markers), ``make check-layout``, the
        sign-off's DRC and routing checks
-     - see L9
+     - E1G on the kit's ``gcd`` example; L9: 3 M1 markers in the first pass
+       against 546, ECO route 18 minutes against 117, DRC and routing pass.
+       One DRT-1231 stop on an untouched flop remains, cause not found
    * - H6
      - B1's mask cost was not stated, although its route may move wires of
        unchanged nets on any layer.
@@ -438,8 +447,8 @@ an empty build folder. B1 was not rebuilt in L9.
        (shapes only in each, XOR area), and ``b1-mask-diff-negative`` must see
        it report exactly one moved wire's layer and nothing against itself.
      - the B1 record
-     - tried on a stream of the base build's clock-tree database; not run on
-       B1, which L9 did not rebuild
+     - L9: 13 masks change (M1 to M7, V1 to V6), V0, V7, M8, M9 and the
+       front-end layers are equal; the negative target passes
    * - H7
      - ``u_order_control`` was placed east of the macro columns, where the
        floorplan puts the fence control west.
@@ -449,4 +458,5 @@ an empty build folder. B1 was not rebuilt in L9.
        The columns moved from 60% to 68% of the core width, and the placer
        puts it west unaided.
      - ``scripts/check_floorplan.tcl`` (column at 68%), placement record
-     - trial placement of ``92ca96f`` (51 of 886 flops east); see L9
+     - trial placement of ``92ca96f`` (51 of 886 flops east); L9: placed
+       west (``runs/l9_units.png``), floorplan check passes, reserve 158.3 ps

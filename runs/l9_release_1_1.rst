@@ -192,6 +192,93 @@ and the instance match passed, and every negative target failed as it must.
 
 .. image:: l9_units.png
 
+B1 on L9
+--------
+
+``make signoff-b1 THREADS=6`` built B1 on L9's final database with the same
+metal-only ECO. It used 3 and 14 of 30 cells (13 gates and one spare flop for
+``FENCE_WHILE_FULL``), and its own estimate left 40.6 ps of setup through
+``hold_s`` (60.9 ps in REL) and 118.4 ps through ``forward_s``. The route of
+the changed nets ran once, in 24 minutes on 6 threads. Our checks passed on
+B1 (instance match: 0 missing, added, resized, moved or turned). Sign-off
+failed on the same clock-pin slew as A0 and passed everything else, the
+frozen table included (9 of 9). Setup +5.6 ps at SS, hold +4.7 ps at FF,
+power 65.91 mW (estimate), wire 557,282 um.
+
+B1's spare flop ``spare_2_1_flop_0`` was dealt with its leaf from chain 7 to
+chain 6 by the new re-stitch. Commit ``06fbf9d`` keeps spare flops on the
+chain of the placement stitch.
+
+``make b1-mask-diff`` compared the two GDS files, flattened, in 68 s on
+3 threads (``b1-mask-diff-negative`` passed: it reported exactly the moved
+wire's layer, and nothing for a file against itself):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes only in A0
+     - Shapes only in B1
+     - XOR area (um2)
+   * - M1
+     - 74
+     - 89
+     - 0.009
+   * - V1
+     - 74
+     - 89
+     - 0.053
+   * - M2
+     - 350
+     - 657
+     - 1.511
+   * - V2
+     - 132
+     - 325
+     - 0.148
+   * - M3
+     - 289
+     - 718
+     - 5.490
+   * - V3
+     - 35
+     - 128
+     - 0.070
+   * - M4
+     - 66
+     - 226
+     - 2.966
+   * - V4
+     - 6
+     - 16
+     - 0.013
+   * - M5
+     - 13
+     - 24
+     - 2.901
+   * - V5
+     - 2
+     - 0
+     - 0.002
+   * - M6
+     - 6
+     - 0
+     - 0.011
+   * - V6
+     - 2
+     - 0
+     - 0.002
+   * - M7
+     - 3
+     - 0
+     - 2.189
+
+Thirteen masks change, M1 to M7 and V1 to V6. V0, V7, M8, M9 and every
+front-end layer are the same in both files. The M1 and V1 changes are the
+spare cells' pin connections; the router also moved a few wires of nets that
+did not change, which the count of M5 to M7 shapes against 30 changed nets
+suggests, but no shape was traced to its net.
+
 Stage times
 -----------
 
@@ -208,3 +295,7 @@ What was not done
   not run on L9, whose sign-off failed.
 * The release run (``make signoff`` from a clean checkout of the release
   commit) was not started.
+* The DRT-1231 stop at pin access on ``u_scoreboard.gen_entry[17].mask_q[6]/D``
+  repeated in L9E's ECO route on the same pin, with other ECO edits, so it
+  belongs to L9's routed database and not to the ECO's changes. Its cause was
+  not found.
