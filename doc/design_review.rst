@@ -424,8 +424,9 @@ an empty build folder and B1 on it. Neither is signed off yet.
        4.5 ps of hold margin in both modes.
      - sign-off hold, port skew and clock slew
      - L9: hold +4.6 ps at FF in both modes, port skew 46.5 ps at SS; clock
-       slew 78.07 ps at TT on 8 pins behind a ``BUFx2`` chain, a fail, fixed
-       by ``BUFx4`` in ``6090afb``
+       slew 78.07 ps at TT on 8 pins, a fail, the same in L9E with ``BUFx4``
+       chains (+3.8 ps of hold). A register on a 67 um mid-level tree net is
+       the cause; it stays in ``signoff/pending``
    * - H5
      - The A0 ECO route took three tries of 31 to 50 minutes. Every routed
        database that is read back shows about 1,330 markers, which the router

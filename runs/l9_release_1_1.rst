@@ -34,8 +34,9 @@ by the same make's ``signoff-b1`` (6 threads).
 
 Sign-off ended in SIGNOFF FAIL on one item, the clock-pin slew at TT (78.07 ps
 against 60 on 8 of 16,063 pins). Every other check passed, among them setup,
-hold, port skew, DRC, LVS and IR drop. L9E repeats the ECO on L9's route
-with the fix (below).
+hold, port skew, DRC, LVS and IR drop. L9E repeated the ECO on L9's route
+with a fix for the cause that L9 suggested, and failed on the same figure, so
+the cause lies elsewhere (below).
 
 Clock pins and the crossing
 ---------------------------
@@ -185,6 +186,29 @@ estimates. The ECO's new trim took one buffer out (50.1 to 29.8 ps off the
 mean on its reading), and sign-off's port skew passed. ``6090afb`` makes the
 tree stage insert ``BUFx4`` and judge every port register below a buffer, and
 the ECO resize any ``BUFx2`` of a chain to ``BUFx4``.
+
+L9E
+~~~
+
+L9E copied L9's build folder and ran the ECO again from its first session with
+``flow/eco.tcl`` of ``6090afb`` (8 threads). The shift session resized 13
+``BUFx2`` of the delay chains to ``BUFx4`` and took 2 buffers out of the
+response buffer's chain (69.0 to 29.1 ps off the mean on its reading), and
+the ECO route stopped once with DRT-1231 on the same flop as L9 and then
+routed 250 nets clean in 18.5 minutes. Sign-off failed on the same item with
+the same figure, 78.07 ps on 8 pins, and passed every other check: setup
++6.4 ps, hold +3.8 ps at FF, port skew 46.6 ps, 60,251 cells, 10,770 um2,
+65.94 mW (estimate).
+
+So the chain's drive was not the cause. ``u_response.u_response_buffer.pin_data[65]``
+hangs directly on the mid-level tree net
+``clknet_3_5_0_u_response.u_response_buffer.pin_clk``, whose ``BUFx12`` at
+x = 41 um also drives six leaf buffers from x = 55 to 71 um and two near
+x = 4 to 8 um, and the register at x = 4.9 um sits at the far end of a net
+that spans 67 um. The fix is to move such a register onto the nearest leaf
+of its branch by ECO, with its hold and setup repaired in the same session. It
+did not fit in the session, and the item is listed in ``signoff/pending`` for
+A0 and B1.
 
 Own checks on the final database: floorplan and keep-out, clock (SS and FF),
 CI constraints, four-state reset, scan shift (16 chains, every bit), reserve

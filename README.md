@@ -36,23 +36,29 @@ off yet**. Its fixes are in the flow and the views on `main`:
   reason.
 
 Run L9 (`runs/l9_release_1_1.rst`) rebuilt A0 with them from an empty build
-folder and failed sign-off on one item only, a clock-pin slew of 78.07 ps at
-TT on 8 pins behind a `BUFx2` delay chain, which commit `6090afb` fixes.
-L9E repeats L9's ECO with that fix. The release run, one `make signoff` from a
-clean checkout of the release commit, has not been started.
+folder at `2f21a14` (later stages at the commits that its record lists) and
+built B1 on it. Both failed sign-off on one item only, a clock-pin slew of
+78.07 ps at TT on 8 pins, and passed every other check. L9E repeated A0's ECO
+with stronger delay buffers and read the same figure. The register behind it
+hangs on a mid-level tree net that spans 67 um, which an ECO that moves it
+onto a leaf must fix. The item is in `signoff/pending` for both revisions, and
+**release 1.1 is not signed off on it**. The release run, one `make signoff`
+from a clean checkout of the release commit, has not been started. B1's mask
+cost on L9: 13 masks, M1 to M7 and V1 to V6 (`make b1-mask-diff`).
 
-| Item | REL (1.0, A0) | L9 (A0) |
-|---|---|---|
-| Setup, func at SS | +12.1 ps | +7.2 ps |
-| Hold at FF, both modes | +1.6 ps | +4.6 ps |
-| `clk` port skew at SS (limit 58.8) | 43.7 ps | 46.5 ps |
-| Clock-pin slew at TT (limit 60) | 59.1 ps | 78.07 ps, fail |
-| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way timed in the SDC |
-| Hold buffers | 3,503 (1,962 on scan links) | 2,994 (874 on scan links) |
-| Cells, cell area | 60,702, 10,823 um2 | 60,243, 10,769 um2 |
-| Power at TT (estimate, typical-only macro views) | 65.99 mW | 65.94 mW |
-| ECO route | 3 tries, 117 min | 2 tries, 18 min |
-| `u_order_control` | east of the columns | west of the columns |
+| Item | REL (1.0, A0) | L9 (A0) | L9 B1 |
+|---|---|---|---|
+| Setup, func at SS | +12.1 ps | +7.2 ps | +5.6 ps |
+| Hold at FF, both modes | +1.6 ps | +4.6 ps | +4.7 ps |
+| `clk` port skew at SS (limit 58.8) | 43.7 ps | 46.5 ps | 46.5 ps |
+| Clock-pin slew at TT (limit 60) | 59.1 ps | 78.07 ps, fail | 78.07 ps, fail |
+| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way timed in the SDC | the same |
+| Hold buffers | 3,503 (1,962 on scan links) | 2,994 (874 on scan links) | the same |
+| Cells, cell area | 60,702, 10,823 um2 | 60,243, 10,769 um2 | the same |
+| Power at TT (estimate, typical-only macro views) | 65.99 mW | 65.94 mW | 65.91 mW |
+| ECO route | 3 tries, 117 min | 2 tries, 18 min | 1 try, 24 min (6 threads) |
+| Masks changed by B1 | not stated | | M1 to M7, V1 to V6 |
+| `u_order_control` | east of the columns | west of the columns | the same |
 
 ## Release 1.0
 
@@ -138,9 +144,9 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off (above). L9's clock-pin slew miss is fixed in
-  the flow but signed off only if L9E passes, and B1 on the release 1.1 A0 and
-  the release run are still to come.
+- Release 1.1 is not signed off (above): the clock-pin slew of 78.07 ps at TT
+  on 8 pins (in `signoff/pending` for A0 and B1), the views and the crossing
+  report at 20 ps either way on a release database, and the release run.
 - The 1,190 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
