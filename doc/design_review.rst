@@ -379,7 +379,8 @@ an empty build folder and B1 on it. Neither is signed off yet.
        and FF with the ``axi_clk`` source 20 ps early and 20 ps late
      - L9: sign-off setup and hold met in both modes with the 20 ps (setup
        +7.2 ps, hold +4.6 ps), ``axi_clk`` mean 4.6 ps from ``clk``'s at SS.
-       The crossing report was not made: no L9 view was built
+       L9E's views: every crossing check met at SS, TT and FF with the pins
+       20 ps apart either way, worst hold +5.8 ps at FF
    * - H2
      - The view SDCs sourced sign-off's helper file at its machine path to
        pick the port budgets' reference register, so a chip's tool could not
@@ -394,7 +395,8 @@ an empty build folder and B1 on it. Neither is signed off yet.
        and a view with one pin renamed
      - tried on the clock-tree database of the base build (placement
        parasitics), where each view read alone gave the same port slacks as
-       the mode's SDC with the helper; not run on a routed database
+       the mode's SDC with the helper; on L9E's views the check passed on all
+       six files and its negative target passed
    * - H3
      - REL had 3,503 hold buffers, 5.8% of the cells, 1,962 of them on scan
        links although the chains were reordered by clock leaf.

@@ -315,8 +315,14 @@ sign-off 19.5 min.
 What was not done
 -----------------
 
-* Views, ``check-view-sdc`` and the crossing report at 20 ps either way were
-  not run on L9, whose sign-off failed.
+* Views were built on L9E's database only (``make view-files``, 12 views and
+  6 SDCs, 6.5 minutes on 10 threads, with the views scripts of ``e0194dc``).
+  Their crossing report met every check at SS, TT and FF with the ``axi_clk``
+  pin 20 ps ahead of and behind ``clk`` (worst hold +5.8 ps at FF,
+  ``doc/integration.rst``), and ``check-view-sdc`` read each of the six SDCs with the view netlist in
+  a session without the helper and passed; its negative target saw it reject
+  ``constraints/func.sdc`` (it sources the helper) and a view with one
+  reference pin renamed. No view of L9 itself or of B1 was built.
 * The release run (``make signoff`` from a clean checkout of the release
   commit) was not started.
 * The DRT-1231 stop at pin access on ``u_scoreboard.gen_entry[17].mask_q[6]/D``

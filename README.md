@@ -41,7 +41,9 @@ built B1 on it. Both failed sign-off on one item only, a clock-pin slew of
 78.07 ps at TT on 8 pins, and passed every other check. L9E repeated A0's ECO
 with stronger delay buffers and read the same figure. The register behind it
 hangs on a mid-level tree net that spans 67 um, which an ECO that moves it
-onto a leaf must fix. The item is in `signoff/pending` for both revisions, and
+onto a leaf must fix. L9E's views met every clock crossing check at SS, TT
+and FF with the pins 20 ps apart either way (worst hold +5.8 ps at FF), and
+its six view SDCs passed `check-view-sdc`. The item is in `signoff/pending` for both revisions, and
 **release 1.1 is not signed off on it**. The release run, one `make signoff`
 from a clean checkout of the release commit, has not been started. B1's mask
 cost on L9: 13 masks, M1 to M7 and V1 to V6 (`make b1-mask-diff`).
@@ -145,8 +147,8 @@ Closed:
 Open:
 
 - Release 1.1 is not signed off (above): the clock-pin slew of 78.07 ps at TT
-  on 8 pins (in `signoff/pending` for A0 and B1), the views and the crossing
-  report at 20 ps either way on a release database, and the release run.
+  on 8 pins (in `signoff/pending` for A0 and B1), and the release run with
+  the views of both revisions from it.
 - The 1,190 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
