@@ -43,10 +43,21 @@ with stronger delay buffers and read the same figure. The register behind it
 hangs on a mid-level tree net that spans 67 um, which an ECO that moves it
 onto a leaf must fix. L9E's views met every clock crossing check at SS, TT
 and FF with the pins 20 ps apart either way (worst hold +5.8 ps at FF), and
-its six view SDCs passed `check-view-sdc`. The item is in `signoff/pending` for both revisions, and
-**release 1.1 is not signed off on it**. The release run, one `make signoff`
-from a clean checkout of the release commit, has not been started. B1's mask
-cost on L9: 13 masks, M1 to M7 and V1 to V6 (`make b1-mask-diff`).
+its six view SDCs passed `check-view-sdc`.
+
+The cause was in the tree stage, and `flow/cts.tcl` now mends it before the
+scan chains are dealt: the tree builder left three registers on level-3
+branch nets, 53 to 76 um from their driver, and placed the leaf buffers of
+small gated trees at their H-tree branch points, up to 48 um from their
+registers. Such registers now go to the nearest leaf of their net, and such
+leaf buffers to the centre of their registers. On L9's tree database with
+placement parasitics at TT this moved 3 registers and 43 leaf buffers, and
+the worst clock-pin slew fell from 69.4 to 38.3 ps (an estimate before
+routing). `signoff/pending` is emptied for the release run, one `make
+signoff` from a clean checkout of the release commit on an empty build
+folder, which is running; until its record lands, **release 1.1 is not
+signed off**. B1's mask cost on L9: 13 masks, M1 to M7 and V1 to V6 (`make
+b1-mask-diff`).
 
 | Item | REL (1.0, A0) | L9 (A0) | L9 B1 |
 |---|---|---|---|
@@ -146,9 +157,9 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off (above): the clock-pin slew of 78.07 ps at TT
-  on 8 pins (in `signoff/pending` for A0 and B1), and the release run with
-  the views of both revisions from it.
+- Release 1.1 is not signed off (above): L9's clock-pin slew of 78.07 ps at
+  TT on 8 pins has a fix in the tree stage that only the release run, with
+  the views of both revisions from it, can show on a routed database.
 - The 1,190 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
