@@ -154,32 +154,61 @@ $(BUILD)/5_3_eco_swap.odb: $(BUILD)/stamps/eco.sha
 $(BUILD)/5_3_eco_shift.odb: export ECO_MODE = shift
 $(BUILD)/5_3_eco_shift.odb: $(BUILD)/5_3_eco_swap.odb
 	$(call run_stage,flow/eco.tcl,eco_shift)
+# A route that stops with DRT-1231 exits with 3, and the next try frees the stopped cell's nets.
+# $(1) is the round's database prefix and $(2) the name of its logs.
+define eco_route_tries
+	cp $< $(BUILD)/$(1)_route_in.odb
+	@cell=; for try in 1 2 3 4 5; do \
+	  start=$$(date +%s); \
+	  ECO_PREFIX=$(1) ECO_FREE_CELL="$$cell" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/$(2)_$$try.log 2>&1; status=$$?; \
+	  echo "$(2)_$$try $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
+	  [ $$status = 3 ] || break; \
+	  cell=$$(sed -n 's|.*DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(BUILD)/logs/$(2)_$$try.log | head -1); \
+	  [ -n "$$cell" ] || break; \
+	done; \
+	[ $$status = 0 ] || { tail -20 $(BUILD)/logs/$(2)_$$try.log; exit 1; }
+endef
+
 # ECO=0 takes the route as it stands, to judge it while the ECO is open.
 ECO ?= 1
 ifeq ($(ECO),0)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb
 	cp $< $@
 	@echo "eco_copy 0 s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt
+$(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb
+	cp $< $@
 else
 $(BUILD)/5_3_eco_unrouted.odb: export ECO_MODE = func
 $(BUILD)/5_3_eco_unrouted.odb: $(BUILD)/5_3_eco_shift.odb
 	$(call run_stage,flow/eco.tcl,eco_func)
 
-# A route that stops with DRT-1231 exits with 3, and the next try frees the stopped cell's nets.
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_unrouted.odb flow/eco_route.tcl
-	cp $< $(BUILD)/5_3_eco_route_in.odb
-	@cell=; for try in 1 2 3 4 5; do \
-	  start=$$(date +%s); \
-	  ECO_FREE_CELL="$$cell" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/eco_route_$$try.log 2>&1; status=$$?; \
-	  echo "eco_route_$$try $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
-	  [ $$status = 3 ] || break; \
-	  cell=$$(sed -n 's|.*DRT-1231\] Pin \(.*\)/[^/ ]* does not have access point.*|\1|p' $(BUILD)/logs/eco_route_$$try.log | head -1); \
-	  [ -n "$$cell" ] || break; \
-	done; \
-	[ $$status = 0 ] || { tail -20 $(BUILD)/logs/eco_route_$$try.log; exit 1; }
+	$(call eco_route_tries,5_3_eco,eco_route)
+
+# Second round on the first round's own extraction (flow/eco.tcl): swap and func sessions, no clock edits.
+$(BUILD)/5_3_eco.spef: export DATABASE = $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.spef: export SPEF = $(BUILD)/5_3_eco.spef
+$(BUILD)/stamps/extract_eco.sha: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/extract.tcl FORCE
+	$(stamp)
+$(BUILD)/5_3_eco.spef: $(BUILD)/stamps/extract_eco.sha
+	$(call run_stage,flow/extract.tcl,extract_eco)
+
+$(BUILD)/stamps/eco2.sha: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(SETUP) constraints/shift.sdc flow/eco.tcl FORCE
+	$(stamp)
+$(BUILD)/5_4_eco2_swap.odb: export ECO_MODE = swap
+$(BUILD)/5_4_eco2_swap.odb: export ECO_ROUND = 2
+$(BUILD)/5_4_eco2_swap.odb: $(BUILD)/stamps/eco2.sha
+	$(call run_stage,flow/eco.tcl,eco2_swap)
+$(BUILD)/5_4_eco2_unrouted.odb: export ECO_MODE = func
+$(BUILD)/5_4_eco2_unrouted.odb: export ECO_ROUND = 2
+$(BUILD)/5_4_eco2_unrouted.odb: $(BUILD)/5_4_eco2_swap.odb
+	$(call run_stage,flow/eco.tcl,eco2_func)
+
+$(BUILD)/5_4_eco2.odb: $(BUILD)/5_4_eco2_unrouted.odb flow/eco_route.tcl
+	$(call eco_route_tries,5_4_eco2,eco2_route)
 endif
 
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco2.odb
 
 # Final database and GDS
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it. Streamed with paths from
@@ -190,8 +219,9 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-$(BUILD)/stamps/final.sha: $(BUILD)/5_3_eco.odb $(SETUP) flow/final.tcl FORCE
+$(BUILD)/stamps/final.sha: $(BUILD)/5_4_eco2.odb $(SETUP) flow/final.tcl FORCE
 	$(stamp)
+$(FINAL)/6_final.odb: export ECO_DATABASE = 5_4_eco2.odb
 $(FINAL)/6_final.odb: $(BUILD)/stamps/final.sha
 	$(call run_stage,flow/final.tcl)
 

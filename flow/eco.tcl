@@ -6,13 +6,36 @@
 # corner, and sign-off picks one for each corner. With both corners loaded, L6's AXI inputs read 0.9 ps
 # kinder at FF than in sign-off (runs/t1_eco_timing.rst), which is why shift hold is repaired at FF alone.
 
+#
+# Two rounds. The first (ECO_ROUND=1) reads the route's parasitics and makes every edit, clock edits too.
+# Those reroute tree nets whose new wires the func session can't read: on the release run of c1da7be the
+# shift session took a macro tap's delay buffer off a tree net that also feeds clkbuf_2_1__f_clk, the
+# rerouted net came out 7 fF lighter, and every register below it launched 2.4 ps earlier than the func
+# session had read, so a scan link that it left at +4.5 ps signed off at +2.0 ps at FF. The second round
+# (ECO_ROUND=2) reads the routed first round's own extraction, makes no clock edit, and repairs whatever
+# stands short of the same margins in a swap and a func session; with nothing short it changes nothing.
+
 set mode $::env(ECO_MODE)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 2 && $mode eq "shift"} { error "the second ECO round makes no clock edits" }
 set corners [expr {$mode eq "swap" ? {fast} : {slow fast}}]
 source flow/setup.tcl
 source flow/targets.tcl
 source flow/port_registers.tcl
 
-read_db $build/[dict get {swap 5_2_route.odb shift 5_3_eco_swap.odb func 5_3_eco_shift.odb} $mode]
+# Databases and parasitics of the round
+if {$round == 1} {
+  set prefix 5_3_eco
+  set tag eco
+  set spef $build/5_2_route.spef
+  set input [dict get {swap 5_2_route.odb shift 5_3_eco_swap.odb func 5_3_eco_shift.odb} $mode]
+} else {
+  set prefix 5_4_eco2
+  set tag eco2
+  set spef $build/5_3_eco.spef
+  set input [dict get {swap 5_3_eco.odb func 5_4_eco2_swap.odb} $mode]
+}
+read_db $build/$input
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -29,10 +52,10 @@ proc parasitics {} {
   uplevel #0 {
     if {[llength $corners] > 1} {
       foreach corner $corners {
-        read_spef -corner $corner $build/5_2_route.spef
+        read_spef -corner $corner $spef
       }
     } else {
-      read_spef $build/5_2_route.spef
+      read_spef $spef
     }
   }
 }
@@ -150,9 +173,9 @@ proc remove_buffer {inst} {
 parasitics
 constraints
 parasitics
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_${mode}_setup_before.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_${mode}_hold_before.rpt
-slack_summary "Routed, $mode"
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${tag}_${mode}_setup_before.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${tag}_${mode}_hold_before.rpt
+slack_summary "Routed, round $round, $mode"
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -452,19 +475,19 @@ foreach name $rerouted {
 }
 puts "ECO, $mode: [llength $rerouted] nets to reroute"
 if {$mode ne "func"} {
-  write_db $build/5_3_eco_$mode.odb
+  write_db $build/${prefix}_$mode.odb
   exit
 }
 
 if {[llength $rerouted] == 0} {
   puts "ECO, func: nothing changed, the route stands"
-  write_db $build/5_3_eco_unrouted.odb
+  write_db $build/${prefix}_unrouted.odb
   exit
 }
 
 # Global route
 # A full route gives every net a guide, also those that the swap and shift sessions changed. The router
 # keeps the wires that are left.
-global_route -congestion_report_file $reports/eco_congestion.rpt
+global_route -congestion_report_file $reports/${tag}_congestion.rpt
 
-write_db $build/5_3_eco_unrouted.odb
+write_db $build/${prefix}_unrouted.odb

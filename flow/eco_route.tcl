@@ -8,7 +8,9 @@
 source flow/setup.tcl
 source flow/targets.tcl
 
-set route_in $build/5_3_eco_route_in.odb
+# ECO_PREFIX names the round's databases: 5_3_eco for the first round and for B1, 5_4_eco2 for the second.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "5_3_eco"}]
+set route_in $build/${prefix}_route_in.odb
 read_db $route_in
 set block [ord::get_db_block]
 set reports $build/reports
@@ -44,7 +46,7 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $open nets to route"
 if {$open == 0} {
-  write_db $build/5_3_eco.odb
+  write_db $build/$prefix.odb
   exit
 }
 
@@ -63,12 +65,12 @@ foreach net [$block getNets] {
 }
 puts "ECO route: non-default rule held off [expr {[llength $held_rules] / 2}] routed nets"
 
-if {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/${prefix}_route_drc.rpt -verbose 1} message]} {
   puts "ECO route stopped: $message"
   exit [expr {[string match *1231* $message] ? 3 : 1}]
 }
 foreach {net rule} $held_rules {
   $net setNonDefaultRule $rule
 }
-check_antennas -report_file $reports/eco_antennas.log
-write_db $build/5_3_eco.odb
+check_antennas -report_file $reports/${prefix}_antennas.log
+write_db $build/$prefix.odb

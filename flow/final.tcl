@@ -2,7 +2,8 @@
 
 source flow/setup.tcl
 
-read_db $build/5_3_eco.odb
+# ECO_DATABASE names the routed ECO database: A0's second ECO round, or B1's route by default.
+read_db $build/[expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "5_3_eco.odb"}]
 
 # Fill every row gap. Decap cells stay out, because a cell added after routing can break spacing to wires.
 # A gap beside an SLVT cell needs an SLVT filler (DPL-0050 otherwise), so both flavours are offered.

@@ -187,7 +187,7 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 | `make model` | both protocol models and their counterexample variants |
 | `make check-scan`, `make check-xcheck` | our own scan shift simulation and four-state reset simulation, each with a `-negative` target that must fail |
 | `make check-reserve` | our own check of the 150 ps respin reserve, with a `-negative` target that must fail |
-| `make route`, `make eco`, `make gds` | detailed route, the timing ECO on the routed database, and the final database with its GDS; with `ECO=0` the final stage takes the route as it stands |
+| `make route`, `make eco`, `make gds` | detailed route, the timing ECO on the routed database in two rounds (the second on the first one's own extraction, without clock edits), and the final database with its GDS; with `ECO=0` the final stage takes the route as it stands |
 | `make signoff` | A0 and B1 to GDS, every own check, both sign-offs with `--record`, then both with `--release` |
 | `make check-view-sdc`, `make b1-mask-diff` | the view SDCs read alone with the view netlist, and A0's GDS against B1's layer by layer, each with a `-negative` target that must fail |
 | `make views` | the hand-off views of both revisions into `build/waxwing/views/a0` and `b1` (`make view-files` builds one) |
