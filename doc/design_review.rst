@@ -349,8 +349,10 @@ Release 1.1
 
 Release 1.0 was read once more as a chip team would read the hand-off, and
 seven cases came out of it. Each was fixed at its cause in the flow or the
-views, and run L9 (``runs/l9_release_1_1.rst``) rebuilt A0 with every fix from
-an empty build folder and B1 on it. Neither is signed off yet.
+views. Run L9 (``runs/l9_release_1_1.rst``) rebuilt A0 with the fixes from an
+empty build folder and B1 on it, and REL11 (``runs/release_1_1.rst``), the
+release run of ``c1da7be``, signed off both revisions with ``--release``.
+H4's hold bar and H5's single route are not met in REL11, as the rows say.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +379,10 @@ an empty build folder and B1 on it. Neither is signed off yet.
        uncertainty, in both modes.
      - sign-off timing in both modes; the views' crossing report at SS, TT
        and FF with the ``axi_clk`` source 20 ps early and 20 ps late
-     - L9: sign-off setup and hold met in both modes with the 20 ps (setup
-       +7.2 ps, hold +4.6 ps), ``axi_clk`` mean 4.6 ps from ``clk``'s at SS.
-       L9E's views: every crossing check met at SS, TT and FF with the pins
-       20 ps apart either way, worst hold +5.8 ps at FF
+     - REL11: sign-off passes in both modes with the 20 ps (setup +10.8 ps,
+       hold +2.0 ps), ``axi_clk`` mean 2.5 ps from ``clk``'s at SS. Its
+       views: every crossing check met at SS, TT and FF with the pins 20 ps
+       apart either way, worst hold +6.2 ps at FF
    * - H2
      - The view SDCs sourced sign-off's helper file at its machine path to
        pick the port budgets' reference register, so a chip's tool could not
@@ -395,8 +397,8 @@ an empty build folder and B1 on it. Neither is signed off yet.
        and a view with one pin renamed
      - tried on the clock-tree database of the base build (placement
        parasitics), where each view read alone gave the same port slacks as
-       the mode's SDC with the helper; on L9E's views the check passed on all
-       six files and its negative target passed
+       the mode's SDC with the helper; on REL11's views of both revisions the
+       check passed on all six files and its negative target passed
    * - H3
      - REL had 3,503 hold buffers, 5.8% of the cells, 1,962 of them on scan
        links although the chains were reordered by clock leaf.
@@ -413,22 +415,27 @@ an empty build folder and B1 on it. Neither is signed off yet.
        paths, which share only the root, take about 20 ps at FF.
      - ``make report-hold-buffers`` by group, ``check-scan-final``
        (16 chains shift in simulation)
-     - L9: leaf changes 2,868 to 1,594, scan-link hold buffers 1,962 to 874
-       (55% fewer), 2,994 hold buffers in all against 3,490; every chain
-       shifts in simulation
+     - REL11: leaf changes 1,652 against 11,841 in the placement stitch,
+       scan-link hold buffers 1,962 to 924 (53% fewer), 2,930 hold buffers
+       in all against 3,503; every chain shifts in simulation, spare flops
+       on their chains
    * - H4
      - Hold at FF was +1.6 ps and the clock-pin slew 59.1 ps against 60,
        both from the ECO's delay cell in front of an early skid leaf, whose
        new nets it read without wire parasitics.
      - minor
-     - The port register leaves are met in the tree stage, with ``BUFx2``
-       in front of a leaf more than 40 ps early at SS, and the ECO keeps
-       4.5 ps of hold margin in both modes.
+     - The port register leaves are met in the tree stage, with ``BUFx4``
+       in front of a buffer whose port registers are more than 40 ps early
+       at SS, and the ECO keeps 4.5 ps of hold margin in both modes. The
+       tree stage moves registers off branch nets and leaf buffers to their
+       registers (L9's 78.07 ps slew). A second ECO round reads the routed
+       first round, whose clock edits reroute tree nets (``323ff6c``).
      - sign-off hold, port skew and clock slew
-     - L9: hold +4.6 ps at FF in both modes, port skew 46.5 ps at SS; clock
-       slew 78.07 ps at TT on 8 pins, a fail, the same in L9E with ``BUFx4``
-       chains (+3.8 ps of hold). A register on a 67 um mid-level tree net is
-       the cause; it stays in ``signoff/pending``
+     - REL11: clock slew 46.6 ps at TT, port skew 44.8 ps at SS, hold
+       **+2.0 ps** at FF, short of the +3 ps bar (a macro tap edit of the
+       first ECO round rerouted a tree net, 2.4 ps). T7, the second round
+       on a copy of REL11's build: +4.5 ps at FF. REL12, the release run
+       with it, had not finished
    * - H5
      - The A0 ECO route took three tries of 31 to 50 minutes. Every routed
        database that is read back shows about 1,330 markers, which the router
@@ -440,8 +447,9 @@ an empty build folder and B1 on it. Neither is signed off yet.
      - the ECO route's log (passes and markers), ``make check-layout``, the
        sign-off's DRC and routing checks
      - E1G on the kit's ``gcd`` example; L9: 3 M1 markers in the first pass
-       against 546, ECO route 18 minutes against 117, DRC and routing pass.
-       One DRT-1231 stop on an untouched flop remains, cause not found
+       against 546. REL11: ECO route 17 minutes against 117, DRC and routing
+       pass, but still **one DRT-1231 stop** on an untouched flop, cause not
+       found
    * - H6
      - B1's mask cost was not stated, although its route may move wires of
        unchanged nets on any layer.
@@ -450,7 +458,7 @@ an empty build folder and B1 on it. Neither is signed off yet.
        (shapes only in each, XOR area), and ``b1-mask-diff-negative`` must see
        it report exactly one moved wire's layer and nothing against itself.
      - the B1 record
-     - L9: 13 masks change (M1 to M7, V1 to V6), V0, V7, M8, M9 and the
+     - REL11: 13 masks change (M1 to M7, V1 to V6), V0, V7, M8, M9 and the
        front-end layers are equal; the negative target passes
    * - H7
      - ``u_order_control`` was placed east of the macro columns, where the
@@ -461,5 +469,6 @@ an empty build folder and B1 on it. Neither is signed off yet.
        The columns moved from 60% to 68% of the core width, and the placer
        puts it west unaided.
      - ``scripts/check_floorplan.tcl`` (column at 68%), placement record
-     - trial placement of ``92ca96f`` (51 of 886 flops east); L9: placed
-       west (``runs/l9_units.png``), floorplan check passes, reserve 158.3 ps
+     - trial placement of ``92ca96f`` (51 of 886 flops east); REL11: placed
+       west (``runs/rel11_units.png``), floorplan check passes, reserve
+       157.6 ps

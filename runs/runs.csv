@@ -44,3 +44,6 @@ REL release 1.0 B1 (same make; B1 ECO on A0's final database; route of 30 nets i
 L9 sign-off (make signoff-a0 THREADS=12 from an empty build folder at 2f21a14 with the release 1.1 fixes; ECO at 243ca7f with eco.tcl of 53259a9; SIGNOFF FAIL on clock-pin slew at TT only; 78.07 ps on 8 pins),L9,sign-off,0.00719,0.000,0.004614,0,0,10769,60243,64.2
 L9 B1 (make signoff-b1 THREADS=6 on L9's final database; route of the changed nets in one try; SIGNOFF FAIL on the same clock-pin slew only; frozen 9/9; 13 masks changed),L9-B1,sign-off,0.005631,0.000,0.004659,0,0,10769,60243,64.2
 L9E sign-off (L9's route; ECO again with flow/eco.tcl of 6090afb: delay chains of BUFx4; SIGNOFF FAIL on the same clock-pin slew at TT only; 78.07 ps on 8 pins),L9E,sign-off,0.006432,0.000,0.003771,0,0,10770,60251,64.2
+REL11 release 1.1 A0 (make signoff THREADS=12 from an empty build folder at c1da7be; SIGNOFF PASS with --record and with --release; ECO route 2 tries),REL11,sign-off,0.010843,0.000,0.002033,0,0,10766,60199,64.6
+REL11 release 1.1 B1 (same make; B1 ECO on A0's final database; route in one try; SIGNOFF PASS with --record and with --release; 13 masks changed),REL11-B1,sign-off,0.010812,0.000,0.002035,0,0,10766,60199,64.6
+T7 second ECO round on a copy of REL11's build (flow of 323ff6c; signoff --only slack,clocks; hold at FF 0.0045 in both modes),T7,sign-off,0.0108,,0.0045,0,,,,

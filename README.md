@@ -9,67 +9,68 @@ at 850 MHz, with ten 128x64 register-file macros, full scan, clock gating and
 spare cells. Both revisions are built here: A0, and B1, a metal-only respin of
 A0 with two changes made from spare cells in routing and via layers alone.
 
-![Units of the routed layout, run L9](runs/l9_units.png)
+![Units of the routed layout, run REL11](runs/rel11_units.png)
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 answers issue 14's reading of the hand-off and is **not signed
-off yet**. Its fixes are in the flow and the views on `main`:
+**Both revisions of release 1.1 are signed off.** Release 1.1 is commit
+`c1da7be`, and its run REL11 (`runs/release_1_1.rst`) is one `make signoff
+THREADS=12` in a fresh clone on an empty build folder under `/var/cache`,
+3 h 33 min in one session, that ended in SIGNOFF PASS for A0 and for B1, each
+once with `--record` and once with `--release`, with `signoff/pending` empty.
+Every own check passed on both databases and every negative target failed as
+it must. `make views` then wrote every view of both revisions; the crossing
+report met every check at SS, TT and FF with the clock pins 20 ps apart
+either way, and `make check-view-sdc` with its negative passed on both.
+Figures in this section come from REL11, `runs/signoff.csv` holds its
+record, and `.ci/run` passed on a clean clone of `c1da7be` with an empty
+HOME (3 threads).
+
+Release 1.1 answers issue 14's reading of the hand-off:
 
 - Clock pins: each pin drives one `BUFx12` beside it, both pins have the same
   driving cell with a 30 ps edge, the trees are balanced from the pins, and
   every path between `clk` and `axi_clk` carries 20 ps of pin skew either way
   in both modes. The chip no longer has to hold a skew window.
 - View SDCs: one file a mode and corner from `write_sdc` with the reference
-  registers resolved, and `make check-view-sdc` that reads each with the view
-  netlist and no sign-off helper (with its negative target).
-- Scan chains dealt again by clock leaf after the tree: scan-link hold buffers
-  1,962 to 874.
-- Port register leaves met in the tree stage (`BUFx4` in front of an early
-  tree buffer), and the ECO's hold margin at 4.5 ps in both modes.
-- ECO route without the clock nets' non-default rule, which removed the
-  markers of a routed database that is read back (E1G in
-  `runs/e1_eco_route.rst`): 18 minutes against REL's 117.
-- `make b1-mask-diff`, A0 against B1 layer by layer.
+  registers resolved, read alone by `make check-view-sdc`.
+- Scan chains dealt again by clock leaf after the tree: scan-link hold
+  buffers 1,962 to 924, hold buffers 3,503 to 2,930.
+- The tree stage mends what the tree builder leaves (registers on branch
+  nets, leaf buffers far from their registers; `flow/cts.tcl`): L9's
+  clock-pin slew of 78.07 ps became 46.6 ps. Port register leaves are met in
+  the tree stage.
+- ECO route without the clock nets' non-default rule (E1G in
+  `runs/e1_eco_route.rst`): 17 minutes against REL's 117.
+- `make b1-mask-diff`: B1 changes 13 masks, M1 to M7 and V1 to V6.
 - Macro columns at 68% of the core width, so `u_order_control` sits west
-  beside the S stage, as the specification's floorplan now says with its
-  reason.
+  beside the S stage, as the specification's floorplan now says.
 
-Run L9 (`runs/l9_release_1_1.rst`) rebuilt A0 with them from an empty build
-folder at `2f21a14` (later stages at the commits that its record lists) and
-built B1 on it. Both failed sign-off on one item only, a clock-pin slew of
-78.07 ps at TT on 8 pins, and passed every other check. L9E repeated A0's ECO
-with stronger delay buffers and read the same figure. The register behind it
-hangs on a mid-level tree net that spans 67 um, which an ECO that moves it
-onto a leaf must fix. L9E's views met every clock crossing check at SS, TT
-and FF with the pins 20 ps apart either way (worst hold +5.8 ps at FF), and
-its six view SDCs passed `check-view-sdc`.
+Two bars of the issue are not met in REL11, and issue 14 stays open on them:
 
-The cause was in the tree stage, and `flow/cts.tcl` now mends it before the
-scan chains are dealt: the tree builder left three registers on level-3
-branch nets, 53 to 76 um from their driver, and placed the leaf buffers of
-small gated trees at their H-tree branch points, up to 48 um from their
-registers. Such registers now go to the nearest leaf of their net, and such
-leaf buffers to the centre of their registers. On L9's tree database with
-placement parasitics at TT this moved 3 registers and 43 leaf buffers, and
-the worst clock-pin slew fell from 69.4 to 38.3 ps (an estimate before
-routing). `signoff/pending` is emptied for the release run, one `make
-signoff` from a clean checkout of the release commit on an empty build
-folder, which is running; until its record lands, **release 1.1 is not
-signed off**. B1's mask cost on L9: 13 masks, M1 to M7 and V1 to V6 (`make
-b1-mask-diff`).
+- Hold at FF is +2.0 ps in both modes, against the +3 ps asked. The first ECO
+  round's macro tap edit rerouted a tree net whose new wires its func session
+  could not read, and registers below it launched 2.4 ps earlier than it had
+  timed. `323ff6c` adds a second ECO round on the first round's own
+  extraction, without clock edits: on a copy of REL11's build (T7) hold rose
+  to +4.5 ps at FF with setup unchanged. REL12, the release run of `58cb45d`
+  with both rounds, was started on an empty build folder and had not
+  finished when this README was written; a later session resumes it from its
+  stage stamps.
+- The A0 ECO route stopped once with DRT-1231 on an untouched flop and
+  routed on its second try; the cause is not known.
 
-| Item | REL (1.0, A0) | L9 (A0) | L9 B1 |
+| Item | REL (1.0, A0) | REL11 A0 | REL11 B1 |
 |---|---|---|---|
-| Setup, func at SS | +12.1 ps | +7.2 ps | +5.6 ps |
-| Hold at FF, both modes | +1.6 ps | +4.6 ps | +4.7 ps |
-| `clk` port skew at SS (limit 58.8) | 43.7 ps | 46.5 ps | 46.5 ps |
-| Clock-pin slew at TT (limit 60) | 59.1 ps | 78.07 ps, fail | 78.07 ps, fail |
-| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way timed in the SDC | the same |
-| Hold buffers | 3,503 (1,962 on scan links) | 2,994 (874 on scan links) | the same |
-| Cells, cell area | 60,702, 10,823 um2 | 60,243, 10,769 um2 | the same |
-| Power at TT (estimate, typical-only macro views) | 65.99 mW | 65.94 mW | 65.91 mW |
-| ECO route | 3 tries, 117 min | 2 tries, 18 min | 1 try, 24 min (6 threads) |
+| Setup, func at SS | +12.1 ps | +10.8 ps | +10.8 ps |
+| Hold at FF, both modes (issue 14 asks +3) | +1.6 ps | +2.0 ps | +2.0 ps |
+| `clk` port skew at SS (limit 58.8) | 43.7 ps | 44.8 ps | 44.8 ps |
+| Clock-pin slew at TT (limit 60, issue 14 asks 57) | 59.1 ps | 46.6 ps | 46.6 ps |
+| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way, timed in the SDC; crossing met at SS, TT, FF | the same |
+| Hold buffers | 3,503 (1,962 on scan links) | 2,930 (924 on scan links) | the same |
+| Cells, cell area | 60,702, 10,823 um2 | 60,199, 10,766 um2 | the same |
+| Power at TT (estimate, typical-only macro views) | 65.99 mW | 65.96 mW | 65.93 mW |
+| ECO route | 3 tries, 117 min | 2 tries, 17 min | 1 try, 12 min |
 | Masks changed by B1 | not stated | | M1 to M7, V1 to V6 |
 | `u_order_control` | east of the columns | west of the columns | the same |
 
@@ -94,40 +95,42 @@ clone of `5951994` with an empty HOME (3 threads).
 
 The RTL is frozen at commit `4a1d877` (`runs/rtl_freeze.rst`):
 `SCOREBOARD_ENTRIES` = 24, 49,498 synthesized cells and a die of 119.664 x
-182.250 um. Figures below come from REL and its record in `runs/signoff.csv`.
+182.250 um. Figures below come from REL11 (release 1.1, commit `c1da7be`)
+and its record in `runs/signoff.csv`; REL's are in `runs/release_1_0.rst`.
 
 | Target (specification) | Limit | A0 | B1 |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup +12.1 ps in func at SS | +12.2 ps |
-| Hold | 10 ps uncertainty, FF | +1.6 ps at FF in both modes (thin) | +1.4 ps |
-| Port registers | within 5% or 30 ps of the mean clock arrival | `clk` 43.7 ps at SS (limit 58.8), `axi_clk` 4.3 ps | 43.6 ps, 4.9 ps |
-| Clock-pin slew | 60 ps at TT | 59.1 ps (thin) | 59.1 ps |
-| AXI4-Lite clock | 2.352 ns, divided from `clk` | `axi_clk` registers 23.2 ps behind `clk`'s at SS, 8.2 ps at FF (our own check) | 23.8, 8.8 ps |
+| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup +10.8 ps in func at SS | +10.8 ps |
+| Hold | 10 ps uncertainty, FF | +2.0 ps at FF in both modes (thin) | +2.0 ps |
+| Port registers | within 5% or 30 ps of the mean clock arrival | `clk` 44.8 ps at SS (limit 58.8), `axi_clk` 2.4 ps | 44.8 ps, 2.4 ps |
+| Clock-pin slew | 60 ps at TT | 46.6 ps | 46.6 ps |
+| AXI4-Lite clock | 2.352 ns, divided from `clk`; pins within 20 ps | `axi_clk` register mean 2.5 ps from `clk`'s at SS, 13.1 ps at FF (our own check); crossing met with the pins 20 ps apart either way | the same |
 | Scan shift | 10 ns | 16 chains, 18,997 bits shift correctly in simulation; shift timing met | the same, spare flop on chain 7 |
 | Throughput | at least 54.0 GB/s | 54.42 GB/s | 54.42 GB/s |
 | Forward latency | at most 7 cycles | 6 cycles | 6 cycles |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | 99.8%, 99.1% |
-| SLVT share | at most 35% of cells | 9.2% of 60,702 cells | the same |
+| SLVT share | at most 35% of cells | 9.2% of 60,199 cells | the same |
 | Die area | 21,800 to 21,810 um2 | 21,808.8 um2 | the same |
-| Spare cells | at least 2% of cell area, within 25 um | 2.26% in 77 groups, worst 17.8 um | 3 and 13 of them used |
+| Spare cells | at least 2% of cell area, within 25 um | 2.27% in 77 groups, worst 18.0 um | 3 and 14 of them used |
 | Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | met | met |
 | Signal layers | M1 to M7 | M2 to M7, DRC, LVS and routing clean | the same |
-| Static IR drop | at most 3% | 1.32% VDD, 1.78% VSS | 1.32%, 1.78% |
-| Power at TT | none | 65.99 mW (an estimate: typical-only macro views) | 65.97 mW (estimate) |
-| Metal-only change | no cell added, moved or resized; at most 30 gates a change | none | 0, 0, 0; 3 and 13 of 30; `frozen` 9 of 9 |
-| B1 slack reserve | 150 ps through the respin nets | 173.9 ps through `hold_s`, 190.5 ps through `forward_s` (our own check) | 60.9 and 141.1 ps left |
+| Static IR drop | at most 3% | 1.59% VDD, 1.92% VSS | 1.59%, 1.92% |
+| Power at TT | none | 65.96 mW (an estimate: typical-only macro views) | 65.93 mW (estimate) |
+| Metal-only change | no cell added, moved or resized; at most 30 gates a change | none | 0, 0, 0; 3 and 14 of 30; `frozen` 9 of 9 |
+| B1 slack reserve | 150 ps through the respin nets | 157.6 ps through `hold_s`, 170.7 ps through `forward_s` (our own check) | 15.6 and 106.5 ps left |
 
 ## Views
 
 `make views` writes the hand-off views of both revisions into
 `build/waxwing/views/a0` and `build/waxwing/views/b1`: GDS, LEF abstract,
 final netlist, SPEF, Liberty at SS, TT and FF in `func` (one corner a session,
-from an SDC without the port driving cells), the SDC of each mode, the
-Liberty views' SDC, the scan chains and the pin map. It was run after REL on
-both databases and wrote every view of each (GDS 101 MB, SPEF 117 MB, LEF
-1.2 MB, netlist 17 MB, Liberty 1.8 MB a corner), in about 2.5 minutes a
-revision on 12 threads. None of them is committed. `doc/integration.rst` gives the
-chip team's notes.
+from an SDC without the port driving cells), one SDC for each mode and
+corner with the port budgets' reference registers resolved, the Liberty
+views' SDC, the scan chains and the pin map, and a clock crossing report at
+each corner. It was run after REL11 on both databases and wrote every view of
+each (GDS 106 MB, SPEF 123 MB, LEF 1.1 MB, netlist 18 MB, Liberty 1.8 MB a
+corner, view SDCs 0.8 to 0.9 MB), in 16.5 minutes for both on 10 threads.
+None of them is committed. `doc/integration.rst` gives the chip team's notes.
 
 ## Closed and open
 
@@ -151,22 +154,29 @@ Closed:
   own checks on B1, and B1 signed off (REL).
 - Release 1.0: one `make signoff` builds both revisions and runs every own
   check, both sign-offs with `--record` and both with `--release`.
+- Release 1.1 (REL11, `c1da7be`): both revisions signed off from an empty
+  build folder, clock pins that need no skew window (20 ps either way timed,
+  crossing met in the views at every corner), view SDCs that a chip's tool
+  reads alone (`make check-view-sdc`), scan-link hold buffers halved,
+  clock-pin slew 46.6 ps, B1's masks stated, `u_order_control` west.
 - Own checks on the final databases, each with a negative target that must
   fail: keep-out and floorplan, clock balance and port registers, CI
   constraints, four-state reset, scan shift, respin reserve and instance match.
 
 Open:
 
-- Release 1.1 is not signed off (above): L9's clock-pin slew of 78.07 ps at
-  TT on 8 pins has a fix in the tree stage that only the release run, with
-  the views of both revisions from it, can show on a routed database.
-- The 1,190 hold buffers on the west inputs stay: their budget counts from the
+- Issue 14, item 4: hold at FF is +2.0 ps in REL11 against the +3 ps asked.
+  The second ECO round (`323ff6c`) gave +4.5 ps on a copy of REL11's build
+  (T7); REL12, the release run of `58cb45d`, was started on an empty build
+  folder and had not finished when this was written.
+- The 1,193 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
   room to clock those registers earlier.
-- The ECO route still stops once at pin access with DRT-1231 on an untouched
-  flop (L9: `u_scoreboard.gen_entry[17].mask_q[6]/D`) whose neighbours and
-  nets the ECO did not change. The cause is not known. A stop now costs 4
+- Issue 14, item 5: the ECO route still stops once at pin access with
+  DRT-1231 on an untouched flop (L9: `u_scoreboard.gen_entry[17].mask_q[6]/D`,
+  REL11: `u_queue_table.gen_queue[22].tail_q[3]/SE`) whose neighbours and
+  nets the ECO did not change. The cause is not known. A stop costs about 5
   minutes, and the second try routes.
 - The respin reserve covers `hold_s` and `forward_s` but not the same-source
   compare, which B1E showed. B1 closed by taking the signal where it is made.
