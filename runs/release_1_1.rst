@@ -370,6 +370,10 @@ REL12 is the release run of ``58cb45d``, which holds the second ECO round:
 ``make signoff THREADS=12`` in a fresh clone on the empty folder
 ``/var/cache/waxwing/rel12``, started at 04:07:43 UTC. REL11 took 3 h 33 min
 and REL12 adds the second round, so it could not end within the session
-that started it. A later session goes on from its stage stamps with the same
-command, and this record will then give its figures and say where it
-resumed.
+that started it. By 05:00 UTC it had finished the global route (stage times:
+synthesis to placement as REL11 within seconds, tree repair 1,376 s, global
+route 965 s), and the logs of the tree, re-stitch and tree-repair stages equal
+REL11's line for line, apart from times and memory. The detailed route was
+running when the session ended. A later session goes on from the stage
+stamps with the same command, and this record will then give its figures and
+say where it resumed.
