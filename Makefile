@@ -148,10 +148,14 @@ $(BUILD)/5_2_route.spef: $(BUILD)/stamps/extract.sha
 # The ECO runs in three sessions: shift hold at FF alone (Vt swaps, then buffers), the clock edits, then func.
 $(BUILD)/stamps/eco.sha: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(SETUP) constraints/shift.sdc flow/eco.tcl FORCE
 	$(stamp)
+# A target's variables reach its prerequisites too, and the first round's sessions are made as
+# prerequisites of the second's: each session names its round.
 $(BUILD)/5_3_eco_swap.odb: export ECO_MODE = swap
+$(BUILD)/5_3_eco_swap.odb: export ECO_ROUND = 1
 $(BUILD)/5_3_eco_swap.odb: $(BUILD)/stamps/eco.sha
 	$(call run_stage,flow/eco.tcl,eco_swap)
 $(BUILD)/5_3_eco_shift.odb: export ECO_MODE = shift
+$(BUILD)/5_3_eco_shift.odb: export ECO_ROUND = 1
 $(BUILD)/5_3_eco_shift.odb: $(BUILD)/5_3_eco_swap.odb
 	$(call run_stage,flow/eco.tcl,eco_shift)
 # A route that stops with DRT-1231 exits with 3, and the next try frees the stopped cell's nets.
@@ -179,6 +183,7 @@ $(BUILD)/5_4_eco2.odb: $(BUILD)/5_3_eco.odb
 	cp $< $@
 else
 $(BUILD)/5_3_eco_unrouted.odb: export ECO_MODE = func
+$(BUILD)/5_3_eco_unrouted.odb: export ECO_ROUND = 1
 $(BUILD)/5_3_eco_unrouted.odb: $(BUILD)/5_3_eco_shift.odb
 	$(call run_stage,flow/eco.tcl,eco_func)
 
