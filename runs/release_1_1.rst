@@ -366,14 +366,118 @@ Pictures: ``runs/rel11_final.png`` (layout) and ``runs/rel11_units.png``
 REL12
 -----
 
-REL12 is the release run of ``58cb45d``, which holds the second ECO round:
-``make signoff THREADS=12`` in a fresh clone on the empty folder
-``/var/cache/waxwing/rel12``, started at 04:07:43 UTC. REL11 took 3 h 33 min
-and REL12 adds the second round, so it could not end within the session
-that started it. By 05:00 UTC it had finished the global route (stage times:
-synthesis to placement as REL11 within seconds, tree repair 1,376 s, global
-route 965 s), and the logs of the tree, re-stitch and tree-repair stages equal
-REL11's line for line, apart from times and memory. The detailed route was
-running when the session ended. A later session goes on from the stage
-stamps with the same command, and this record will then give its figures and
-say where it resumed.
+REL12 is the release run of release 1.1, commit ``bf7c2c3``: one build folder,
+``/var/cache/waxwing/rel12``, empty at its start, and one clone of main, in
+which ``make signoff THREADS=12`` ran three times on from the stage stamps,
+then ``make views THREADS=10``. Its course, in UTC on 2026-12-23:
+
+* 04:07:43: ``make signoff`` in a fresh clone of ``58cb45d`` on the empty
+  folder. Synthesis through the global route ran (to 04:55:41). A session stop
+  at about 05:20 ended the detailed route.
+* 05:37: the same command in the same clone in a new session. Every stage up
+  to the global route stood from its stamp; the detailed route ran again from
+  its start (4,812 s, to 06:57:54; its log equals REL11's but for times and
+  memory), then the extraction.
+* 06:13, during that detailed route: the clone moved to ``9bee4d4``, which
+  frees before the ECO route the nets whose wire ends on a flop's pin at an
+  edge of the router's first-pass boxes (item 5, below).
+* 06:58: the make stopped at the first ECO session (ORD-0007, no
+  ``5_3_eco.odb``): made as prerequisites of the second round, the first
+  round's sessions took its ``ECO_ROUND=2``. T7 had not met this because its
+  first round was done. The B1 and release sign-offs that the make went on to
+  failed for want of the databases (no figures). ``bf7c2c3`` names
+  ``ECO_ROUND=1`` on the first round's three sessions.
+* 07:23: the clone moved to ``bf7c2c3`` and the make ran on from the stamps
+  to its end at 09:19:12: both ECO rounds, final database and GDS, A0's own
+  checks and sign-off, B1, and both release sign-offs. ``make views`` followed.
+
+``git diff 58cb45d bf7c2c3`` changes ``flow/eco_route.tcl``, the ECO round
+targets of the Makefile, documents and records only, none of which a stage
+before the ECO reads, so each stage's result was made once from an empty
+folder with the files of ``bf7c2c3``. Every sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS waxwing: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS waxwing_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS waxwing: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS waxwing_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+From ``report.json`` of the ``--record`` runs (power is an estimate on the
+typical-only macro views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - REL11 A0
+     - REL12 A0
+     - REL12 B1
+   * - setup, func SS
+     - +10.8 ps
+     - +10.8 ps
+     - +10.7 ps
+   * - hold, FF in func and shift (issue 14 asks +3 ps)
+     - +2.0 ps
+     - **+4.5 ps**
+     - **+4.6 ps**
+   * - ``clk`` port skew at SS (58.8 ps)
+     - 44.8 ps
+     - 44.8 ps
+     - 44.8 ps
+   * - clock-pin slew at TT (issue 14 asks 57 ps)
+     - 46.6 ps
+     - 46.6 ps
+     - 46.6 ps
+   * - hold buffers (``report-hold-buffers``)
+     - 2,930 (924 on scan links)
+     - 2,934 (927 on scan links)
+     - the same cells
+   * - placed cells, cell area
+     - 60,199, 10,766 um2
+     - 60,204, 10,766 um2
+     - the same
+   * - power at TT (estimate)
+     - 65.96 mW
+     - 65.96 mW
+     - 65.93 mW
+   * - wire length
+     - 558,663 um
+     - 558,671 um
+     - 558,986 um
+   * - ECO route
+     - 2 tries (DRT-1231, then 12.0 min)
+     - round 1: 1 try, 13.4 min; round 2: 1 try, 12.4 min
+     - 1 try, 12.4 min
+
+Item 4: the second ECO round read the first round's own extraction; its swap
+session rerouted 22 nets and its func session read setup +7.6 ps and hold
++4.6 ps (24 nets), as in T7. Sign-off read hold +4.5 ps at FF in both modes.
+
+Item 5: the ECO route's log shows ``net net13187 freed, its wire ends on
+u_queue_table.gen_queue[22].tail_q[3]/SE (M2) at a first-pass box edge,
+27.93 149.085 um``, the pin on which REL11's route stopped, and the route of
+121 nets ran once to 0 violations. The cause is given in
+``flow/eco_route.tcl``: the router's first pass cuts the die into boxes of 7
+by 7 global-route cells; a box takes a pin wherever a wire of its net ends on
+the pin's shape inside the box, keeps only the access points inside the box,
+and stops with DRT-1231 when none is left. That wire ends on the SE pin's
+1 um M2 bar at x = 27.930 um, a box edge, while the pin's preferred access
+point is at its east end. In L9's and REL11's ECO inputs the one flop pin so
+found is the pin the route stopped on, and T7's second round and REL11's B1,
+which routed once, have none. The second round and B1 freed no net. T8, the
+same route on a copy of REL11's ECO input (4 threads), passed the point of
+REL11's stop and was then stopped, since beside REL12's detailed route it left
+1.2 GB of memory free.
+
+B1 used 3 and 14 of 30 spare cells; our reserve check read 15.7 ps through
+``hold_s`` and 105.6 ps through ``forward_s`` on the extracted B1 database,
+A0's 157.6 and 170.5 ps; sign-off's ``frozen`` passed.
+
+``make views THREADS=10`` wrote every view of both revisions, and each
+Liberty session's crossing report read ``crossing: all met`` at SS, TT and FF.
+Not run on REL12 in this session: ``make check-view-sdc`` and its negative,
+and ``make b1-mask-diff`` and its negative (REL11's results stand above); the
+slack tables of the views' crossing reports were not copied here.
+
+Pictures: ``runs/rel12_final.png`` and ``runs/rel12_units.png``.
