@@ -14,17 +14,19 @@ A0 with two changes made from spare cells in routing and via layers alone.
 ## Release 1.1
 
 **Both revisions of release 1.1 are signed off.** Release 1.1 is commit
-`c1da7be`, and its run REL11 (`runs/release_1_1.rst`) is one `make signoff
-THREADS=12` in a fresh clone on an empty build folder under `/var/cache`,
-3 h 33 min in one session, that ended in SIGNOFF PASS for A0 and for B1, each
-once with `--record` and once with `--release`, with `signoff/pending` empty.
-Every own check passed on both databases and every negative target failed as
-it must. `make views` then wrote every view of both revisions; the crossing
-report met every check at SS, TT and FF with the clock pins 20 ps apart
-either way, and `make check-view-sdc` with its negative passed on both.
-Figures in this section come from REL11, `runs/signoff.csv` holds its
-record, and `.ci/run` passed on a clean clone of `c1da7be` with an empty
-HOME (3 threads).
+`bf7c2c3`, and its release run REL12 (`runs/release_1_1.rst`) is `make
+signoff THREADS=12` on a build folder under `/var/cache` that was empty at its
+start, in one clone that began at `58cb45d` and ran on from the stage stamps
+after a session stop and at two flow fixes (`9bee4d4`, `bf7c2c3`, which change
+no input of the stages before the ECO); the record gives the course. It ended
+in SIGNOFF PASS for A0 and B1, each with `--record` and with `--release`:
+setup +10.8 ps, hold +4.5 ps at FF in both modes (B1 +4.6), clock-pin slew
+46.6 ps, 2,934 hold buffers, 60,204 cells, 65.96 mW (estimate), and both ECO
+routes ran in one try. `make views` wrote every view of both, with the
+crossing met at SS, TT and FF. `runs/signoff.csv` holds REL12's record.
+Figures below the release 1.1 list still come from REL11 (`c1da7be`), the
+first release run, unless REL12 is named. Not run on REL12: `make
+check-view-sdc` and `make b1-mask-diff` (REL11's results stand).
 
 Release 1.1 answers issue 14's reading of the hand-off:
 
@@ -46,19 +48,11 @@ Release 1.1 answers issue 14's reading of the hand-off:
 - Macro columns at 68% of the core width, so `u_order_control` sits west
   beside the S stage, as the specification's floorplan now says.
 
-Two bars of the issue are not met in REL11, and issue 14 stays open on them:
-
-- Hold at FF is +2.0 ps in both modes, against the +3 ps asked. The first ECO
-  round's macro tap edit rerouted a tree net whose new wires its func session
-  could not read, and registers below it launched 2.4 ps earlier than it had
-  timed. `323ff6c` adds a second ECO round on the first round's own
-  extraction, without clock edits: on a copy of REL11's build (T7) hold rose
-  to +4.5 ps at FF with setup unchanged. REL12, the release run of `58cb45d`
-  with both rounds, was started on an empty build folder and had not
-  finished when this README was written; a later session resumes it from its
-  stage stamps.
-- The A0 ECO route stopped once with DRT-1231 on an untouched flop and
-  routed on its second try; the cause is not known.
+REL11 missed two bars of the issue, which REL12 meets: hold at FF (+2.0 ps
+in REL11; a second ECO round on the first round's own extraction gives
++4.5 ps), and an ECO route that stopped once with DRT-1231 (the cause: a
+routed wire ending on a flop's pin at an edge of the router's first-pass
+boxes; such nets are now freed before the route).
 
 | Item | REL (1.0, A0) | REL11 A0 | REL11 B1 |
 |---|---|---|---|
@@ -165,19 +159,12 @@ Closed:
 
 Open:
 
-- Issue 14, item 4: hold at FF is +2.0 ps in REL11 against the +3 ps asked.
-  The second ECO round (`323ff6c`) gave +4.5 ps on a copy of REL11's build
-  (T7); REL12, the release run of `58cb45d`, was started on an empty build
-  folder and had not finished when this was written.
+- REL12's views were not read by `make check-view-sdc`, and its masks not
+  compared by `make b1-mask-diff`; REL11's results of both stand.
 - The 1,193 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
   room to clock those registers earlier.
-- Issue 14, item 5: the ECO route still stops once at pin access with
-  DRT-1231 on an untouched flop (L9: `u_scoreboard.gen_entry[17].mask_q[6]/D`,
-  REL11: `u_queue_table.gen_queue[22].tail_q[3]/SE`) whose neighbours and
-  nets the ECO did not change. The cause is not known. A stop costs about 5
-  minutes, and the second try routes.
 - The respin reserve covers `hold_s` and `forward_s` but not the same-source
   compare, which B1E showed. B1 closed by taking the signal where it is made.
 - One surviving mutant (104) and the bench weaknesses in
