@@ -476,8 +476,10 @@ A0's 157.6 and 170.5 ps; sign-off's ``frozen`` passed.
 
 ``make views THREADS=10`` wrote every view of both revisions, and each
 Liberty session's crossing report read ``crossing: all met`` at SS, TT and FF.
-Not run on REL12 in this session: ``make check-view-sdc`` and its negative,
-and ``make b1-mask-diff`` and its negative (REL11's results stand above); the
+``make check-view-sdc`` on A0's views (``VIEWS_REVISION=a0``) read all six
+SDCs with the view netlist alone (``check_view_sdc: all passed``). Not run on
+REL12 in this session: ``check-view-sdc`` on B1, the negative target, and
+``make b1-mask-diff`` with its negative (REL11's results stand above); the
 slack tables of the views' crossing reports were not copied here.
 
 Pictures: ``runs/rel12_final.png`` and ``runs/rel12_units.png``.

@@ -25,8 +25,9 @@ setup +10.8 ps, hold +4.5 ps at FF in both modes (B1 +4.6), clock-pin slew
 routes ran in one try. `make views` wrote every view of both, with the
 crossing met at SS, TT and FF. `runs/signoff.csv` holds REL12's record.
 Figures below the release 1.1 list still come from REL11 (`c1da7be`), the
-first release run, unless REL12 is named. Not run on REL12: `make
-check-view-sdc` and `make b1-mask-diff` (REL11's results stand).
+first release run, unless REL12 is named. `make check-view-sdc` passed on
+REL12's A0 views; not run on REL12: that check on B1, its negative, and `make
+b1-mask-diff` (REL11's results stand).
 
 Release 1.1 answers issue 14's reading of the hand-off:
 
@@ -159,8 +160,8 @@ Closed:
 
 Open:
 
-- REL12's views were not read by `make check-view-sdc`, and its masks not
-  compared by `make b1-mask-diff`; REL11's results of both stand.
+- REL12's B1 views were not read by `make check-view-sdc` (A0's passed), and
+  its masks not compared by `make b1-mask-diff`; REL11's results stand.
 - The 1,193 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
