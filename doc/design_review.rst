@@ -350,9 +350,11 @@ Release 1.1
 Release 1.0 was read once more as a chip team would read the hand-off, and
 seven cases came out of it. Each was fixed at its cause in the flow or the
 views. Run L9 (``runs/l9_release_1_1.rst``) rebuilt A0 with the fixes from an
-empty build folder and B1 on it, and REL11 (``runs/release_1_1.rst``), the
-release run of ``c1da7be``, signed off both revisions with ``--release``.
-H4's hold bar and H5's single route are not met in REL11, as the rows say.
+empty build folder and B1 on it. REL11 (``runs/release_1_1.rst``), the
+first release run, at ``c1da7be``, signed off both revisions with
+``--release`` but missed H4's hold bar and H5's single route. REL12, the
+release run of release 1.1 at ``bf7c2c3`` (same record), signed off both
+revisions with ``--release`` and meets every bar; the rows give its figures.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +381,10 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
        uncertainty, in both modes.
      - sign-off timing in both modes; the views' crossing report at SS, TT
        and FF with the ``axi_clk`` source 20 ps early and 20 ps late
-     - REL11: sign-off passes in both modes with the 20 ps (setup +10.8 ps,
-       hold +2.0 ps), ``axi_clk`` mean 2.5 ps from ``clk``'s at SS. Its
+     - REL12: sign-off passes in both modes with the 20 ps (setup +10.8 ps,
+       hold +4.5 ps), ``axi_clk`` mean 2.5 ps from ``clk``'s at SS. Its
        views: every crossing check met at SS, TT and FF with the pins 20 ps
-       apart either way, worst hold +6.2 ps at FF
+       apart either way, worst hold +6.1 ps at FF, for both revisions
    * - H2
      - The view SDCs sourced sign-off's helper file at its machine path to
        pick the port budgets' reference register, so a chip's tool could not
@@ -397,7 +399,7 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
        and a view with one pin renamed
      - tried on the clock-tree database of the base build (placement
        parasitics), where each view read alone gave the same port slacks as
-       the mode's SDC with the helper; on REL11's views of both revisions the
+       the mode's SDC with the helper; on REL12's views of both revisions the
        check passed on all six files and its negative target passed
    * - H3
      - REL had 3,503 hold buffers, 5.8% of the cells, 1,962 of them on scan
@@ -415,10 +417,10 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
        paths, which share only the root, take about 20 ps at FF.
      - ``make report-hold-buffers`` by group, ``check-scan-final``
        (16 chains shift in simulation)
-     - REL11: leaf changes 1,652 against 11,841 in the placement stitch,
-       scan-link hold buffers 1,962 to 924 (53% fewer), 2,930 hold buffers
-       in all against 3,503; every chain shifts in simulation, spare flops
-       on their chains
+     - REL11: leaf changes 1,652 against 11,841 in the placement stitch.
+       REL12: scan-link hold buffers 1,962 to 927 (53% fewer), 2,934 hold
+       buffers in all against 3,503; every chain shifts in simulation, spare
+       flops on their chains
    * - H4
      - Hold at FF was +1.6 ps and the clock-pin slew 59.1 ps against 60,
        both from the ECO's delay cell in front of an early skid leaf, whose
@@ -431,11 +433,11 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
        registers (L9's 78.07 ps slew). A second ECO round reads the routed
        first round, whose clock edits reroute tree nets (``323ff6c``).
      - sign-off hold, port skew and clock slew
-     - REL11: clock slew 46.6 ps at TT, port skew 44.8 ps at SS, hold
-       **+2.0 ps** at FF, short of the +3 ps bar (a macro tap edit of the
-       first ECO round rerouted a tree net, 2.4 ps). T7, the second round
-       on a copy of REL11's build: +4.5 ps at FF. REL12, the release run
-       with it, had not finished
+     - REL11: hold +2.0 ps at FF, short of the +3 ps bar (a macro tap edit
+       of the first ECO round rerouted a tree net, 2.4 ps). T7, the second
+       round on a copy of REL11's build: +4.5 ps at FF. REL12, the release
+       run with it: clock slew 46.6 ps at TT, port skew 44.8 ps at SS, hold
+       +4.5 ps at FF in both modes (B1 +4.6 ps)
    * - H5
      - The A0 ECO route took three tries of 31 to 50 minutes. Every routed
        database that is read back shows about 1,330 markers, which the router
@@ -443,13 +445,21 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
      - minor
      - The markers come from the clock nets' non-default rule, whose taper
        marks the database does not keep (E1G in ``runs/e1_eco_route.rst``).
-       The ECO route holds the rule off routed nets while it runs.
+       The ECO route holds the rule off routed nets while it runs. The
+       DRT-1231 stops come from a routed wire that ends on a flop's pin
+       exactly at an edge of the router's first-pass boxes of 7 x 7
+       global-route cells, where the box keeps no access point of the pin;
+       such nets are freed before the route (``9bee4d4``,
+       ``flow/eco_route.tcl``).
      - the ECO route's log (passes and markers), ``make check-layout``, the
        sign-off's DRC and routing checks
      - E1G on the kit's ``gcd`` example; L9: 3 M1 markers in the first pass
-       against 546. REL11: ECO route 17 minutes against 117, DRC and routing
-       pass, but still **one DRT-1231 stop** on an untouched flop, cause not
-       found
+       against 546. REL11: ECO route 17 minutes against 117, but one
+       DRT-1231 stop. The edge scan finds exactly the stop pins of L9 and
+       REL11 in their ECO inputs, and none in two inputs that routed once.
+       REL12: the first round freed one net and routed in one try (13.4
+       min), the second round and B1 in one try each (12.4 min); DRC and
+       routing pass
    * - H6
      - B1's mask cost was not stated, although its route may move wires of
        unchanged nets on any layer.
@@ -458,8 +468,9 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
        (shapes only in each, XOR area), and ``b1-mask-diff-negative`` must see
        it report exactly one moved wire's layer and nothing against itself.
      - the B1 record
-     - REL11: 13 masks change (M1 to M7, V1 to V6), V0, V7, M8, M9 and the
-       front-end layers are equal; the negative target passes
+     - REL12: 13 masks change (M1 to M7, V1 to V6), V0, V7, M8, M9 and the
+       front-end layers are equal; the negative target passes (REL11 the
+       same)
    * - H7
      - ``u_order_control`` was placed east of the macro columns, where the
        floorplan puts the fence control west.
@@ -469,6 +480,6 @@ H4's hold bar and H5's single route are not met in REL11, as the rows say.
        The columns moved from 60% to 68% of the core width, and the placer
        puts it west unaided.
      - ``scripts/check_floorplan.tcl`` (column at 68%), placement record
-     - trial placement of ``92ca96f`` (51 of 886 flops east); REL11: placed
-       west (``runs/rel11_units.png``), floorplan check passes, reserve
+     - trial placement of ``92ca96f`` (51 of 886 flops east); REL12: placed
+       west (``runs/rel12_units.png``), floorplan check passes, reserve
        157.6 ps

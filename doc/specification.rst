@@ -767,10 +767,13 @@ branch came 68.8 ps early. The ECO now puts a delay cell before such a leaf
 (L8, ``runs/l8_signoff.rst``), and the release run REL
 (``runs/release_1_0.rst``) signed off A0 at +12.1 ps of setup, +1.6 ps of
 hold and 43.7 ps of port skew, and B1 at +12.2 ps, +1.4 ps and 43.6 ps, with
-60.9 ps left through ``hold_s``. The release run of release 1.1, REL11
+60.9 ps left through ``hold_s``. Release 1.1's first release run, REL11
 (``runs/release_1_1.rst``), signed off A0 and B1 at +10.8 ps of setup,
-+2.0 ps of hold and 44.8 ps of port skew, with 157.6 ps through ``hold_s`` on
-A0 and 15.6 ps left on B1. The placement runs
++2.0 ps of hold and 44.8 ps of port skew. Its release run REL12 (same
+record), with a second ECO round on the first round's own extraction, signed
+off A0 at +10.8 ps of setup, +4.5 ps of hold at FF in both modes and 44.8 ps
+of port skew, and B1 at +10.7 ps, +4.6 ps and 44.8 ps, with 157.6 ps through
+``hold_s`` on A0 and 15.7 ps left on B1. The placement runs
 before it (P2 at 32 entries, with ideal clocks) had missed the reserve through
 ``hold_s`` (118.9 ps), and the three AXI readies had failed by 55 ps through
 the core reset, which the ``axi_clk`` copy described under Resets removed.

@@ -1,5 +1,15 @@
-REL11: the release run of release 1.1
-=====================================
+Release 1.1: runs REL11 and REL12
+=================================
+
+Release 1.1 is commit ``bf7c2c3``, and REL12 (at the end of this record) is
+its release run, in which A0 and B1 ended in SIGNOFF PASS with ``--record``
+and with ``--release``. REL11, the first release run of release 1.1 (at
+``c1da7be``), also signed off both revisions but missed two bars of issue 14
+(hold at FF and a single ECO route); its record follows as it was written,
+with the causes and fixes that led to REL12.
+
+REL11
+-----
 
 REL11 is one ``make signoff THREADS=12`` in a fresh clone of ``c1da7be`` on
 an empty build folder under ``/var/cache``, followed by ``make views
@@ -39,7 +49,7 @@ either way, view SDCs that load alone, scan-link hold buffers halved with
 specification says.
 
 Results
--------
+~~~~~~~
 
 From sign-off's ``report.json`` of the ``--record`` runs (A0:
 ``build/signoff/full``, B1: ``build/signoff/b1``). Power figures rest on the
@@ -105,7 +115,7 @@ small gated trees far from their registers. In this run the tree stage
 printed ``3 registers moved off branch nets, 43 leaf buffers moved``.
 
 Hold buffers by group
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make report-hold-buffers`` on the final database (func at FF), against
 REL's count from the L7 record and L9's:
@@ -153,7 +163,7 @@ port skew limit leaves no room to clock away. The spare flops stayed on their
 placement-stitch chains (``06fbf9d``): B1's ``spare_2_1_flop_0`` is on chain 7.
 
 Hold at FF: +2.0 ps, and why
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The three worst hold paths at FF are scan links into registers of
 ``u_response`` and ``u_egress`` (+2.0, +2.7 and +3.1 ps), in both modes. The
@@ -216,7 +226,7 @@ T7 is a copy and not a release: REL12, the release run of ``58cb45d`` with
 both rounds, was started after it on an empty build folder (below).
 
 Views
------
+~~~~~
 
 ``make views THREADS=10`` wrote every view of both revisions after the make
 (16 minutes 25 seconds). Every Liberty session's crossing report met all 12
@@ -252,7 +262,7 @@ reject ``constraints/func.sdc``, which sources the helper, and a view with one
 reference pin renamed.
 
 B1
---
+~~
 
 ``flow/b1_eco.tcl`` on A0's final database used 3 and 14 of 30 cells (13
 gates and the spare flop for ``FENCE_WHILE_FULL``); its own placement
@@ -330,7 +340,7 @@ Thirteen masks change, as in L9: M1 to M7 and V1 to V6. V0, V7, M8, M9 and
 every front-end layer are equal.
 
 Own checks
-----------
+~~~~~~~~~~
 
 On A0's final database, each with its negative target failing as it must:
 floorplan and keep-out (SLVT 9.2%), clock balance and port registers at SS
@@ -341,7 +351,7 @@ through ``forward_s``) and the instance match. On B1 the same, with the
 reserve read at 0 ps.
 
 ECO route
----------
+~~~~~~~~~
 
 The A0 ECO route stopped once, 4.9 minutes in, with DRT-1231 on
 ``u_queue_table.gen_queue[22].tail_q[3]/SE``, a pin other than L9's, and the
@@ -349,7 +359,7 @@ second try with that flop's nets freed routed clean in 12.0 minutes. Its
 cause is still not known.
 
 Stage times
------------
+~~~~~~~~~~~
 
 On 12 threads: synthesis 115 s, floorplan, scan and grid 19 s, placement
 106 + 41 s, tree 25 s, re-stitch 124 s, tree repair 21 min, global route
@@ -474,12 +484,120 @@ B1 used 3 and 14 of 30 spare cells; our reserve check read 15.7 ps through
 ``hold_s`` and 105.6 ps through ``forward_s`` on the extracted B1 database,
 A0's 157.6 and 170.5 ps; sign-off's ``frozen`` passed.
 
-``make views THREADS=10`` wrote every view of both revisions, and each
-Liberty session's crossing report read ``crossing: all met`` at SS, TT and FF.
-``make check-view-sdc`` on A0's views (``VIEWS_REVISION=a0``) read all six
-SDCs with the view netlist alone (``check_view_sdc: all passed``). Not run on
-REL12 in this session: ``check-view-sdc`` on B1, the negative target, and
-``make b1-mask-diff`` with its negative (REL11's results stand above); the
-slack tables of the views' crossing reports were not copied here.
+REL12 views and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views THREADS=10`` wrote every view of both revisions in the same
+clone after the make, from 10:06 to 10:19:36 (13 minutes; A0's 6 minutes
+53 seconds, ``times.txt``), and each Liberty session's crossing report read
+``crossing: all met`` at SS, TT and FF. With the ``axi_clk`` pin 20 ps ahead
+of ``clk`` (-20), aligned (0) and 20 ps behind (+20), A0's worst slacks from
+the views' logs (``views_a0_waxwing_CORNER.lib.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold, ``clk`` to ``axi_clk`` (-20, 0, +20)
+     - Hold, ``axi_clk`` to ``clk`` (-20, 0, +20)
+     - Setup, worst of both ways
+   * - SS
+     - +66.7, +46.7, +26.7 ps
+     - +84.9, +104.9, +124.9 ps
+     - +412.7 ps
+   * - TT
+     - +52.7, +32.7, +12.7 ps
+     - +44.2, +64.2, +84.2 ps
+     - +636.8 ps
+   * - FF
+     - +46.1, +26.1, +6.1 ps
+     - +14.0, +34.0, +54.0 ps
+     - +746.9 ps
+
+B1's views read the same hold slacks but 0.1 ps less from ``axi_clk`` to
+``clk`` at SS (+84.8, +104.8, +124.8 ps), and worst setup 389.7, 612.1 and
+729.1 ps at SS, TT and FF.
+
+The checks that follow ran in the same clone on REL12's build folder, on the
+databases and views as REL12 left them: A0's ``check-view-sdc`` at 11:31,
+the rest in the next session from 11:49 UTC:
+
+* ``make check-view-sdc`` read the six view SDCs of A0 and of B1
+  (``VIEWS_REVISION=b1``) with the view netlist in a plain
+  OpenSTA session: every file 2 clocks, read without warnings,
+  ``check_view_sdc: all passed``.
+* ``make check-view-sdc-negative`` passed for both revisions: the check
+  rejected ``constraints/func.sdc`` (``source /opt/signoff/sdc.tcl: a view
+  SDC must not read another file``) and a view with one reference pin
+  renamed (``pin 'missing_...' not found``).
+* ``make b1-mask-diff THREADS=6`` compared 49 layers and 41,537,195 shapes in
+  32.5 s, and ``b1-mask-diff-negative`` passed (a wire moved by 0.01 um on
+  30/0 gave exactly ``changed layers: 30/0``, and A0 against itself none).
+
+B1's masks in REL12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes only in A0
+     - Shapes only in B1
+     - XOR area (um2)
+   * - M1
+     - 69
+     - 86
+     - 0.007
+   * - V1
+     - 69
+     - 86
+     - 0.050
+   * - M2
+     - 339
+     - 645
+     - 1.485
+   * - V2
+     - 131
+     - 318
+     - 0.146
+   * - M3
+     - 259
+     - 713
+     - 5.164
+   * - V3
+     - 25
+     - 129
+     - 0.067
+   * - M4
+     - 46
+     - 270
+     - 2.687
+   * - V4
+     - 3
+     - 39
+     - 0.024
+   * - M5
+     - 8
+     - 59
+     - 2.430
+   * - V5
+     - 2
+     - 0
+     - 0.002
+   * - M6
+     - 7
+     - 0
+     - 0.005
+   * - V6
+     - 2
+     - 0
+     - 0.002
+   * - M7
+     - 3
+     - 0
+     - 3.119
+
+Thirteen masks change, as in REL11: M1 to M7 and V1 to V6. V0, V7, M8, M9,
+every front-end layer and the pin and label layers are equal, and no shape
+differs without an area change.
 
 Pictures: ``runs/rel12_final.png`` and ``runs/rel12_units.png``.

@@ -48,4 +48,4 @@ REL11 release 1.1 A0 (make signoff THREADS=12 from an empty build folder at c1da
 REL11 release 1.1 B1 (same make; B1 ECO on A0's final database; route in one try; SIGNOFF PASS with --record and with --release; 13 masks changed),REL11-B1,sign-off,0.010812,0.000,0.002035,0,0,10766,60199,64.6
 T7 second ECO round on a copy of REL11's build (flow of 323ff6c; signoff --only slack,clocks; hold at FF 0.0045 in both modes),T7,sign-off,0.0108,,0.0045,0,,,,
 REL12 release 1.1 A0 (make signoff THREADS=12 from an empty build folder; started at 58cb45d and resumed from the stage stamps at 9bee4d4 and bf7c2c3; SIGNOFF PASS with --record and with --release; both ECO routes in one try),REL12,sign-off,0.010807,0.000,0.004548,0,0,10766,60204,64.6
-REL12 release 1.1 B1 (same make; route in one try; SIGNOFF PASS with --record and with --release),REL12-B1,sign-off,0.010737,0.000,0.004583,0,0,10766,60204,64.6
+REL12 release 1.1 B1 (same make; route in one try; SIGNOFF PASS with --record and with --release; 13 masks changed),REL12-B1,sign-off,0.010737,0.000,0.004583,0,0,10766,60204,64.6

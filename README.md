@@ -9,7 +9,7 @@ at 850 MHz, with ten 128x64 register-file macros, full scan, clock gating and
 spare cells. Both revisions are built here: A0, and B1, a metal-only respin of
 A0 with two changes made from spare cells in routing and via layers alone.
 
-![Units of the routed layout, run REL11](runs/rel11_units.png)
+![Units of the routed layout, run REL12](runs/rel12_units.png)
 
 ## Release 1.1
 
@@ -23,11 +23,10 @@ in SIGNOFF PASS for A0 and B1, each with `--record` and with `--release`:
 setup +10.8 ps, hold +4.5 ps at FF in both modes (B1 +4.6), clock-pin slew
 46.6 ps, 2,934 hold buffers, 60,204 cells, 65.96 mW (estimate), and both ECO
 routes ran in one try. `make views` wrote every view of both, with the
-crossing met at SS, TT and FF. `runs/signoff.csv` holds REL12's record.
-Figures below the release 1.1 list still come from REL11 (`c1da7be`), the
-first release run, unless REL12 is named. `make check-view-sdc` passed on
-REL12's A0 views; not run on REL12: that check on B1, its negative, and `make
-b1-mask-diff` (REL11's results stand).
+crossing met at SS, TT and FF, `make check-view-sdc` read every view SDC of
+both revisions alone, `make b1-mask-diff` gave B1's masks, and each of those
+checks' negative targets failed as it must. `runs/signoff.csv` holds REL12's
+record, and every figure below comes from REL12 unless another run is named.
 
 Release 1.1 answers issue 14's reading of the hand-off:
 
@@ -38,34 +37,36 @@ Release 1.1 answers issue 14's reading of the hand-off:
 - View SDCs: one file a mode and corner from `write_sdc` with the reference
   registers resolved, read alone by `make check-view-sdc`.
 - Scan chains dealt again by clock leaf after the tree: scan-link hold
-  buffers 1,962 to 924, hold buffers 3,503 to 2,930.
+  buffers 1,962 to 927, hold buffers 3,503 to 2,934.
 - The tree stage mends what the tree builder leaves (registers on branch
   nets, leaf buffers far from their registers; `flow/cts.tcl`): L9's
   clock-pin slew of 78.07 ps became 46.6 ps. Port register leaves are met in
-  the tree stage.
+  the tree stage, and a second ECO round on the first round's own extraction
+  keeps hold at +4.5 ps at FF.
 - ECO route without the clock nets' non-default rule (E1G in
-  `runs/e1_eco_route.rst`): 17 minutes against REL's 117.
+  `runs/e1_eco_route.rst`), and with the nets freed whose wire ends on a
+  flop's pin at an edge of the router's first-pass boxes, the cause of the
+  DRT-1231 stops: one try of 13.4 minutes against REL's three of 117.
 - `make b1-mask-diff`: B1 changes 13 masks, M1 to M7 and V1 to V6.
 - Macro columns at 68% of the core width, so `u_order_control` sits west
   beside the S stage, as the specification's floorplan now says.
 
-REL11 missed two bars of the issue, which REL12 meets: hold at FF (+2.0 ps
-in REL11; a second ECO round on the first round's own extraction gives
-+4.5 ps), and an ECO route that stopped once with DRT-1231 (the cause: a
-routed wire ending on a flop's pin at an edge of the router's first-pass
-boxes; such nets are now freed before the route).
+REL11 (`c1da7be`), the first release run of release 1.1, signed off both
+revisions too but missed two bars of the issue, which REL12 meets: hold at FF
+(+2.0 ps in REL11) and a single ECO route (REL11 stopped once with
+DRT-1231).
 
-| Item | REL (1.0, A0) | REL11 A0 | REL11 B1 |
+| Item | REL (1.0, A0) | REL12 A0 | REL12 B1 |
 |---|---|---|---|
-| Setup, func at SS | +12.1 ps | +10.8 ps | +10.8 ps |
-| Hold at FF, both modes (issue 14 asks +3) | +1.6 ps | +2.0 ps | +2.0 ps |
+| Setup, func at SS | +12.1 ps | +10.8 ps | +10.7 ps |
+| Hold at FF, both modes (issue 14 asks +3) | +1.6 ps | +4.5 ps | +4.6 ps |
 | `clk` port skew at SS (limit 58.8) | 43.7 ps | 44.8 ps | 44.8 ps |
 | Clock-pin slew at TT (limit 60, issue 14 asks 57) | 59.1 ps | 46.6 ps | 46.6 ps |
-| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way, timed in the SDC; crossing met at SS, TT, FF | the same |
-| Hold buffers | 3,503 (1,962 on scan links) | 2,930 (924 on scan links) | the same |
-| Cells, cell area | 60,702, 10,823 um2 | 60,199, 10,766 um2 | the same |
+| Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way, timed in the SDC; crossing met at SS, TT, FF (worst +6.1 ps) | the same |
+| Hold buffers | 3,503 (1,962 on scan links) | 2,934 (927 on scan links) | the same |
+| Cells, cell area | 60,702, 10,823 um2 | 60,204, 10,766 um2 | the same |
 | Power at TT (estimate, typical-only macro views) | 65.99 mW | 65.96 mW | 65.93 mW |
-| ECO route | 3 tries, 117 min | 2 tries, 17 min | 1 try, 12 min |
+| ECO route | 3 tries, 117 min | 1 try in each of two rounds, 13.4 and 12.4 min | 1 try, 12.4 min |
 | Masks changed by B1 | not stated | | M1 to M7, V1 to V6 |
 | `u_order_control` | east of the columns | west of the columns | the same |
 
@@ -90,13 +91,13 @@ clone of `5951994` with an empty HOME (3 threads).
 
 The RTL is frozen at commit `4a1d877` (`runs/rtl_freeze.rst`):
 `SCOREBOARD_ENTRIES` = 24, 49,498 synthesized cells and a die of 119.664 x
-182.250 um. Figures below come from REL11 (release 1.1, commit `c1da7be`)
+182.250 um. Figures below come from REL12 (release 1.1, commit `bf7c2c3`)
 and its record in `runs/signoff.csv`; REL's are in `runs/release_1_0.rst`.
 
 | Target (specification) | Limit | A0 | B1 |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup +10.8 ps in func at SS | +10.8 ps |
-| Hold | 10 ps uncertainty, FF | +2.0 ps at FF in both modes (thin) | +2.0 ps |
+| Core clock | 1.176 ns (850 MHz) at SS, 5% OCV | setup +10.8 ps in func at SS | +10.7 ps |
+| Hold | 10 ps uncertainty, FF | +4.5 ps at FF in both modes | +4.6 ps |
 | Port registers | within 5% or 30 ps of the mean clock arrival | `clk` 44.8 ps at SS (limit 58.8), `axi_clk` 2.4 ps | 44.8 ps, 2.4 ps |
 | Clock-pin slew | 60 ps at TT | 46.6 ps | 46.6 ps |
 | AXI4-Lite clock | 2.352 ns, divided from `clk`; pins within 20 ps | `axi_clk` register mean 2.5 ps from `clk`'s at SS, 13.1 ps at FF (our own check); crossing met with the pins 20 ps apart either way | the same |
@@ -104,7 +105,7 @@ and its record in `runs/signoff.csv`; REL's are in `runs/release_1_0.rst`.
 | Throughput | at least 54.0 GB/s | 54.42 GB/s | 54.42 GB/s |
 | Forward latency | at most 7 cycles | 6 cycles | 6 cycles |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | 99.8%, 99.1% |
-| SLVT share | at most 35% of cells | 9.2% of 60,199 cells | the same |
+| SLVT share | at most 35% of cells | 9.2% of 60,204 cells | the same |
 | Die area | 21,800 to 21,810 um2 | 21,808.8 um2 | the same |
 | Spare cells | at least 2% of cell area, within 25 um | 2.27% in 77 groups, worst 18.0 um | 3 and 14 of them used |
 | Keep-out 20 x 25 um, north-east | no cells, no M1 to M3 | met | met |
@@ -112,7 +113,7 @@ and its record in `runs/signoff.csv`; REL's are in `runs/release_1_0.rst`.
 | Static IR drop | at most 3% | 1.59% VDD, 1.92% VSS | 1.59%, 1.92% |
 | Power at TT | none | 65.96 mW (an estimate: typical-only macro views) | 65.93 mW (estimate) |
 | Metal-only change | no cell added, moved or resized; at most 30 gates a change | none | 0, 0, 0; 3 and 14 of 30; `frozen` 9 of 9 |
-| B1 slack reserve | 150 ps through the respin nets | 157.6 ps through `hold_s`, 170.7 ps through `forward_s` (our own check) | 15.6 and 106.5 ps left |
+| B1 slack reserve | 150 ps through the respin nets | 157.6 ps through `hold_s`, 170.5 ps through `forward_s` (our own check) | 15.7 and 105.6 ps left |
 
 ## Views
 
@@ -122,9 +123,9 @@ final netlist, SPEF, Liberty at SS, TT and FF in `func` (one corner a session,
 from an SDC without the port driving cells), one SDC for each mode and
 corner with the port budgets' reference registers resolved, the Liberty
 views' SDC, the scan chains and the pin map, and a clock crossing report at
-each corner. It was run after REL11 on both databases and wrote every view of
+each corner. It was run after REL12 on both databases and wrote every view of
 each (GDS 106 MB, SPEF 123 MB, LEF 1.1 MB, netlist 18 MB, Liberty 1.8 MB a
-corner, view SDCs 0.8 to 0.9 MB), in 16.5 minutes for both on 10 threads.
+corner, view SDCs 0.75 to 0.91 MB), in 13 minutes for both on 10 threads.
 None of them is committed. `doc/integration.rst` gives the chip team's notes.
 
 ## Closed and open
@@ -149,19 +150,18 @@ Closed:
   own checks on B1, and B1 signed off (REL).
 - Release 1.0: one `make signoff` builds both revisions and runs every own
   check, both sign-offs with `--record` and both with `--release`.
-- Release 1.1 (REL11, `c1da7be`): both revisions signed off from an empty
+- Release 1.1 (REL12, `bf7c2c3`): both revisions signed off from an empty
   build folder, clock pins that need no skew window (20 ps either way timed,
   crossing met in the views at every corner), view SDCs that a chip's tool
   reads alone (`make check-view-sdc`), scan-link hold buffers halved,
-  clock-pin slew 46.6 ps, B1's masks stated, `u_order_control` west.
+  clock-pin slew 46.6 ps, hold +4.5 ps at FF, the ECO route in one try,
+  B1's masks stated, `u_order_control` west.
 - Own checks on the final databases, each with a negative target that must
   fail: keep-out and floorplan, clock balance and port registers, CI
   constraints, four-state reset, scan shift, respin reserve and instance match.
 
 Open:
 
-- REL12's B1 views were not read by `make check-view-sdc` (A0's passed), and
-  its masks not compared by `make b1-mask-diff`; REL11's results stand.
 - The 1,193 hold buffers on the west inputs stay: their budget counts from the
   mean register with a minimum of 0, and the derates of two clock paths that
   share only the root take about 20 ps at FF. The port skew limit leaves no
