@@ -355,6 +355,8 @@ first release run, at ``c1da7be``, signed off both revisions with
 ``--release`` but missed H4's hold bar and H5's single route. REL12, the
 release run of release 1.1 at ``bf7c2c3`` (same record), signed off both
 revisions with ``--release`` and meets every bar; the rows give its figures.
+REL13, one uninterrupted make of ``bf7c2c3`` from an empty build folder, gave
+the same figures and the same GDS.
 
 .. list-table::
    :header-rows: 1

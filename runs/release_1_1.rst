@@ -1,9 +1,12 @@
 Release 1.1: runs REL11 and REL12
 =================================
 
-Release 1.1 is commit ``bf7c2c3``, and REL12 (at the end of this record) is
+Release 1.1 is commit ``bf7c2c3``, and REL12 (near the end of this record) is
 its release run, in which A0 and B1 ended in SIGNOFF PASS with ``--record``
-and with ``--release``. REL11, the first release run of release 1.1 (at
+and with ``--release``. REL12 ran on from its stage stamps after a session
+stop and two flow fixes; REL13 (at the end) is one uninterrupted ``make
+signoff`` from a clean checkout of ``bf7c2c3`` on an empty build folder, and
+gave every figure of REL12 again. REL11, the first release run of release 1.1 (at
 ``c1da7be``), also signed off both revisions but missed two bars of issue 14
 (hold at FF and a single ECO route); its record follows as it was written,
 with the causes and fixes that led to REL12.
@@ -601,3 +604,52 @@ every front-end layer and the pin and label layers are equal, and no shape
 differs without an area change.
 
 Pictures: ``runs/rel12_final.png`` and ``runs/rel12_units.png``.
+
+REL13
+-----
+
+REL13 is ``make signoff THREADS=12`` in a fresh clone of ``bf7c2c3``, with
+``build`` a link to ``/var/cache/waxwing/rel13``, empty at its start,
+followed in the same clone by ``make views THREADS=10``, ``make
+check-view-sdc`` and ``check-view-sdc-negative`` for both revisions, and
+``make b1-mask-diff`` and ``b1-mask-diff-negative`` (10 threads). The make
+ran without a stop or an edit from 12:14:57 to 15:55:31 UTC on 2026-12-23
+(3 h 40 min 34 s), the views from 15:55:35 to 16:11:06, the checks to 16:21.
+Every sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS waxwing: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS waxwing_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS waxwing: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS waxwing_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+REL13 against REL12:
+
+* ``runs/signoff.csv`` as the ``--record`` runs wrote it is equal to REL12's
+  byte for byte. Of the figures in the four ``report.json`` files (97 for
+  A0, 102 for B1) only ``rtl_simulation_s``, a run time, differs.
+* ``scripts/gds_layer_diff.py`` found no layer changed between REL12's and
+  REL13's GDS, for A0 and for B1 (49 layers, about 41.5 million shapes
+  each); the files differ only in bytes outside the shapes.
+* The global route and tree repair logs equal REL12's but for times and
+  memory. The first ECO round freed the same net (``net13187``, on
+  ``tail_q[3]/SE``) and routed 121 nets once; the second round and B1 routed
+  once.
+* The views' crossing reports read ``crossing: all met`` at SS, TT and FF for
+  both revisions, with every slack equal to REL12's (the table above).
+  ``check-view-sdc`` passed on all six files of each revision, its negative
+  target for both, ``b1-mask-diff`` gave the same 13 masks with the same
+  shape counts, and its negative target passed.
+
+Stage times on 12 threads: synthesis 85 s, floorplan to spares 108 s,
+stitch and detailed placement 44 s, tree 22 s, re-stitch 117 s, tree repair
+1,068 s, global route 967 s, detailed route 3,753 s, extraction 29 s, first
+ECO round 367 s and its route 766 s, extraction and second round 243 s and
+its route 708 s,
+final database and GDS 21 s, A0 checks and sign-off 1,069 s, B1 ECO, route,
+GDS and synthesis 873 s, B1 checks and sign-off 1,072 s, both release
+sign-offs 1,914 s.
+
+The layout equals REL12's, so ``runs/rel12_final.png`` and
+``runs/rel12_units.png`` show REL13 too.

@@ -49,3 +49,5 @@ REL11 release 1.1 B1 (same make; B1 ECO on A0's final database; route in one try
 T7 second ECO round on a copy of REL11's build (flow of 323ff6c; signoff --only slack,clocks; hold at FF 0.0045 in both modes),T7,sign-off,0.0108,,0.0045,0,,,,
 REL12 release 1.1 A0 (make signoff THREADS=12 from an empty build folder; started at 58cb45d and resumed from the stage stamps at 9bee4d4 and bf7c2c3; SIGNOFF PASS with --record and with --release; both ECO routes in one try),REL12,sign-off,0.010807,0.000,0.004548,0,0,10766,60204,64.6
 REL12 release 1.1 B1 (same make; route in one try; SIGNOFF PASS with --record and with --release; 13 masks changed),REL12-B1,sign-off,0.010737,0.000,0.004583,0,0,10766,60204,64.6
+REL13 release 1.1 A0 (make signoff THREADS=12 from a clean checkout of bf7c2c3 on an empty build folder without a stop; SIGNOFF PASS with --record and with --release; runs/signoff.csv and GDS equal to REL12's),REL13,sign-off,0.010807,0.000,0.004548,0,0,10766,60204,64.6
+REL13 release 1.1 B1 (same make; route in one try; SIGNOFF PASS with --record and with --release; 13 masks changed; GDS equal to REL12's),REL13-B1,sign-off,0.010737,0.000,0.004583,0,0,10766,60204,64.6

@@ -25,8 +25,14 @@ setup +10.8 ps, hold +4.5 ps at FF in both modes (B1 +4.6), clock-pin slew
 routes ran in one try. `make views` wrote every view of both, with the
 crossing met at SS, TT and FF, `make check-view-sdc` read every view SDC of
 both revisions alone, `make b1-mask-diff` gave B1's masks, and each of those
-checks' negative targets failed as it must. `runs/signoff.csv` holds REL12's
-record, and every figure below comes from REL12 unless another run is named.
+checks' negative targets failed as it must. REL13 then ran the same make
+once, without a stop, from a clean checkout of `bf7c2c3` on an empty build
+folder (3 h 41 min on 12 threads), with the views and those checks after it:
+all four sign-offs passed again, `runs/signoff.csv` came out equal to REL12's
+byte for byte, every other sign-off figure but a run time was equal, and the
+GDS of both revisions equals REL12's on every layer. `runs/signoff.csv` holds
+that record, and every figure below comes from REL12 (equal in REL13) unless
+another run is named.
 
 Release 1.1 answers issue 14's reading of the hand-off:
 
@@ -150,8 +156,8 @@ Closed:
   own checks on B1, and B1 signed off (REL).
 - Release 1.0: one `make signoff` builds both revisions and runs every own
   check, both sign-offs with `--record` and both with `--release`.
-- Release 1.1 (REL12, `bf7c2c3`): both revisions signed off from an empty
-  build folder, clock pins that need no skew window (20 ps either way timed,
+- Release 1.1 (REL12 and REL13, `bf7c2c3`): both revisions signed off from
+  an empty build folder, repeated exactly by one uninterrupted make, clock pins that need no skew window (20 ps either way timed,
   crossing met in the views at every corner), view SDCs that a chip's tool
   reads alone (`make check-view-sdc`), scan-link hold buffers halved,
   clock-pin slew 46.6 ps, hold +4.5 ps at FF, the ECO route in one try,
