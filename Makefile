@@ -378,6 +378,8 @@ signoff-a0: gds
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	wait; cat $(BUILD)/logs/signoff.log; \
 	[ "$$(cat $(BUILD)/logs/signoff.status)" = 0 ] || status=1; \
+	for target in power-report power-report-negative check-macro-floor check-macro-floor-negative; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "signoff $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
 	exit $$status
 
@@ -388,6 +390,72 @@ check-ci-final: $(FINAL)/6_final.odb
 pictures: $(FINAL)/6_final.odb
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(FINAL)/6_final.def -rd out=$(BUILD)/reports/final.png -rd width=400
 	klayout -zz -r scripts/layout_units.py -rd def_file=$(FINAL)/6_final.def -rd out=$(BUILD)/reports/units.png
+
+# Power of a signed-off run by kind, unit, macro and clock gate, with the list of gates beside the report
+# The inputs are read as they stand and have no rule here, so that a report on an older run never starts
+# the flow. RUN names the run that the figures are credited to.
+.PHONY: power-report power-report-negative
+SIGNOFF_DIR ?= build/signoff/full
+POWER_DEF ?= $(FINAL)/6_final.def
+RUN ?= local
+POWER_OUT ?= $(BUILD)/reports/power_report.rst
+POWER_CHECKS := $(BUILD)/checks/power_report
+
+power-report:
+	@mkdir -p $(dir $(POWER_OUT))
+	python3 scripts/power_report.py --signoff $(SIGNOFF_DIR) --def $(POWER_DEF) --run $(RUN) --out $(POWER_OUT)
+
+# The report must reject a copy of the sign-off with one power line garbled, and one without the activity
+# of a macro's write enable. Unchanged inputs are linked, not copied.
+power-report-negative:
+	@rm -rf $(POWER_CHECKS)
+	@mkdir -p $(POWER_CHECKS)/garbled/power $(POWER_CHECKS)/garbled/activity \
+	  $(POWER_CHECKS)/no_enable/power $(POWER_CHECKS)/no_enable/activity
+	@for copy in garbled no_enable; do ln -s $(abspath $(SIGNOFF_DIR))/report.json $(POWER_CHECKS)/$$copy/; done
+	sed '2s/\t/ /' $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_CHECKS)/garbled/power/instances.tsv
+	ln -s $(abspath $(SIGNOFF_DIR))/activity/activity.tcl $(POWER_CHECKS)/garbled/activity/
+	ln -s $(abspath $(SIGNOFF_DIR))/power/instances.tsv $(POWER_CHECKS)/no_enable/power/
+	grep -vF '(u_write_buffer.u_data_slice_3.macro.wen_in)' $(SIGNOFF_DIR)/activity/activity.tcl \
+	  > $(POWER_CHECKS)/no_enable/activity/activity.tcl
+	@if python3 scripts/power_report.py --signoff $(POWER_CHECKS)/garbled --def $(POWER_DEF) --run broken \
+	  --out $(POWER_CHECKS)/garbled.rst > $(POWER_CHECKS)/garbled.log 2>&1; then \
+	  echo "FAIL  power_report passed a sign-off with a garbled power line"; exit 1; fi
+	@grep -q '^power_report: FAIL  .*instances.tsv line 2 has 5 fields' $(POWER_CHECKS)/garbled.log || \
+	  { cat $(POWER_CHECKS)/garbled.log; echo "FAIL  garbled power line not reported"; exit 1; }
+	@if python3 scripts/power_report.py --signoff $(POWER_CHECKS)/no_enable --def $(POWER_DEF) --run broken \
+	  --out $(POWER_CHECKS)/no_enable.rst > $(POWER_CHECKS)/no_enable.log 2>&1; then \
+	  echo "FAIL  power_report passed a sign-off without the activity of a macro pin"; exit 1; fi
+	@grep -q '^power_report: FAIL  no activity line for u_write_buffer.u_data_slice_3.macro.wen_in$$' \
+	  $(POWER_CHECKS)/no_enable.log || \
+	  { cat $(POWER_CHECKS)/no_enable.log; echo "FAIL  missing macro pin activity not reported"; exit 1; }
+	@echo "ok    power_report rejects both broken copies:"
+	@cat $(POWER_CHECKS)/garbled.log $(POWER_CHECKS)/no_enable.log
+
+# Every macro enters the sign-off's power, and so its IR drop, at 2 mW or more, as the specification takes
+# it. The negative copy gives one header macro 1.5 mW.
+.PHONY: check-macro-floor check-macro-floor-negative
+MACRO_CONFIG ?= signoff/waxwing.toml
+FLOOR_CHECKS := $(BUILD)/checks/macro_floor
+
+check-macro-floor:
+	python3 scripts/check_macro_floor.py --signoff $(SIGNOFF_DIR) --config $(MACRO_CONFIG)
+
+check-macro-floor-negative:
+	@rm -rf $(FLOOR_CHECKS)
+	@mkdir -p $(FLOOR_CHECKS)/power
+	python3 -c 'import json, sys; source, copy = sys.argv[1:]; report = json.load(open(f"{source}/report.json")); \
+	  rows = [line.rstrip("\n").split("\t") for line in open(f"{source}/power/instances.tsv")]; \
+	  change = [row for row in rows if row[0] == "u_write_buffer.u_header_1.macro"][0]; \
+	  report["figures"]["macro_power_mw"] += 1.5 - float(change[5]) * 1e3; change[5] = "0.0015"; \
+	  json.dump(report, open(f"{copy}/report.json", "w")); \
+	  open(f"{copy}/power/instances.tsv", "w").writelines("\t".join(row) + "\n" for row in rows)' \
+	  $(SIGNOFF_DIR) $(FLOOR_CHECKS)
+	@if python3 scripts/check_macro_floor.py --signoff $(FLOOR_CHECKS) --config $(MACRO_CONFIG) --floor-mw 2.0 \
+	  > $(FLOOR_CHECKS)/check.log 2>&1; then \
+	  cat $(FLOOR_CHECKS)/check.log; echo "FAIL  check_macro_floor passed a macro at 1.5 mW"; exit 1; fi
+	@grep -q '^FAIL u_write_buffer.u_header_1.macro: ' $(FLOOR_CHECKS)/check.log || \
+	  { cat $(FLOOR_CHECKS)/check.log; echo "FAIL  check_macro_floor failed for another reason"; exit 1; }
+	@echo "ok    check_macro_floor rejects a macro at 1.5 mW"
 
 # Entry points kept by other parts of the project
 model:

@@ -16,18 +16,23 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Macro clock pins off the tree
+# Macro clock gates off the tree
 # The tree builder would put the ten macros on a macro tree of their own, clocked well apart from the
-# flops. Their pins are taken off here and hung on the register tree in the next stage.
-set macro_pins 0
+# flops. The clock gates in front of their pins are taken off the tree here and hung on the register tree
+# in the next stage.
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {rclk wclk} {
-    [$inst findITerm $pin] disconnect
-    incr macro_pins
+    set gate [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    [[$gate getInst] findITerm CLK] disconnect
+    incr macro_gates
   }
 }
-puts "Macro clock pins off the tree: $macro_pins"
+puts "Macro clock gates off the tree: $macro_gates"
 
 # Trees
 repair_clock_inverters

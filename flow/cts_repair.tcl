@@ -38,7 +38,7 @@ proc register_mean {clock side} {
 }
 
 # Macro taps
-# Each macro's two clock pins get a buffer of their own beside the macro, fed from a clk tree net that
+# Each macro's two clock gates get a buffer of their own beside the macro, fed from a clk tree net that
 # arrives early enough, with delay buffers added in front until the pins come about 60 ps before the
 # flops' mean at FF. That lead lets a flop's clock-to-output alone cover the macros' 55 ps of derated
 # write hold there. At SS the lead is about twice as long, which the write paths can afford.
@@ -99,15 +99,32 @@ foreach inst [$block getInsts] {
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach pin {rclk wclk} {
-    [$inst findITerm $pin] connect $net
-  }
-  # The pins face outwards, so the buffer goes just outside the macro's pin edge.
+  # The pins face outwards, so the buffer and the pins' two clock gates go just outside the macro's pin edge.
   lassign [[$inst findITerm rclk] getAvgXY] ok pin_x pin_y
   set box [$inst getBBox]
   set outside [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
   $buffer setLocation $outside $pin_y
   $buffer setPlacementStatus PLACED
+  # An ICGx1 takes 60 ps at FF to drive a macro clock pin (23 fF), so each gate drives the pin through a
+  # BUFx4 of its own.
+  set side 1
+  foreach pin {rclk wclk} {
+    set gated [[$inst findITerm $pin] getNet]
+    set gate [[$gated getFirstOutput] getInst]
+    [$gate findITerm CLK] connect $net
+    $gate setLocation $outside [expr {$pin_y + 2 * $side * round(0.27 * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set drive [odb::dbInst_create $block $tap_master macro_clock_drive_${index}_$pin]
+    set pin_net [odb::dbNet_create $block macro_clock_${index}_$pin]
+    $pin_net setSigType CLOCK
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $pin_net
+    [$drive findITerm Y] connect $pin_net
+    [$drive findITerm A] connect $gated
+    $drive setLocation $outside [expr {$pin_y + $side * round(0.27 * $dbu)}]
+    $drive setPlacementStatus PLACED
+    set side -1
+  }
   # inst, buffer, head of the chain in front of it, allowance for the chain, pin position
   lappend taps [list $inst $buffer $buffer 12.0 $outside $pin_y]
   incr index
@@ -181,7 +198,7 @@ puts "Macro taps: $delay_count delay buffers"
 
 # The repair steps below must leave the taps as they are.
 foreach inst [$block getInsts] {
-  if {[regexp {^macro_clock_(tap|delay)_} [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[regexp {^macro_clock_(tap|delay|drive)_} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # Clock pins

@@ -239,7 +239,9 @@ if {$mode eq "shift"} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set lead [expr {$clk_mean_fast - [arrival [sta::find_pin [$inst getName]/rclk] min]}]
-    set tap [[[[$inst findITerm rclk] getNet] getFirstOutput] getInst]
+    set drive [[[[$inst findITerm rclk] getNet] getFirstOutput] getInst]
+    set gate [[[[$drive findITerm A] getNet] getFirstOutput] getInst]
+    set tap [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     set head ""
     set driver [[[$tap findITerm A] getNet] getFirstOutput]
     while {$driver ne "NULL" && [string match macro_clock_delay_* [[$driver getInst] getName]]} {

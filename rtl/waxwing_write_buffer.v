@@ -196,6 +196,7 @@ module waxwing_write_buffer #(
   // Data macros, slice k holds bits [64k+63:64k]
   waxwing_sram u_data_slice_0 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[63:0]),
@@ -206,6 +207,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_1 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[127:64]),
@@ -216,6 +218,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_2 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[191:128]),
@@ -226,6 +229,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_3 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[255:192]),
@@ -236,6 +240,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_4 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[319:256]),
@@ -246,6 +251,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_5 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[383:320]),
@@ -256,6 +262,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_6 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[447:384]),
@@ -266,6 +273,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_data_slice_7 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(d_write),
     .write_address(d_slot),
     .write_data(d_data[511:448]),
@@ -277,6 +285,7 @@ module waxwing_write_buffer #(
   // Header macros, written in S and read only for egress
   waxwing_sram u_header_0 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(s_write),
     .write_address(s_slot),
     .write_data(s_header[63:0]),
@@ -287,6 +296,7 @@ module waxwing_write_buffer #(
 
   waxwing_sram u_header_1 (
     .clk(clk),
+    .scan_enable(scan_enable),
     .write_enable(s_write),
     .write_address(s_slot),
     .write_data({30'd0, s_class, s_header[95:64]}),

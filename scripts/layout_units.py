@@ -4,9 +4,13 @@
 
 import collections
 import os
-import re
+import sys
 import klayout.db as db
 import klayout.lay as lay
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import unit_names
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [
@@ -15,28 +19,8 @@ lefs = [
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/fakeregfile_128x64.lef",
 ]
-
-# Categories in legend order: name, colour, and the instance name prefixes that set it
-units = [
-    ("ingress", 0x1f77b4, ("u_ingress.",)),
-    ("window match", 0x17becf, ("u_window_match.",)),
-    ("scoreboard", 0xd62728, ("u_scoreboard.",)),
-    ("write buffer", 0x2ca02c, ("u_write_buffer.",)),
-    ("queue table", 0xff7f0e, ("u_queue_table.",)),
-    ("order control", 0x9467bd, ("u_order_control.",)),
-    ("egress", 0x8c564b, ("u_egress.",)),
-    ("response", 0xe377c2, ("u_response.",)),
-    ("AXI registers", 0xbcbd22, ("u_axi_regs.",)),
-    ("spares", 0x000000, ("spare_",)),
-]
-greys = [
-    ("clock tree", 0x9a9a9a, ("clkbuf", "clkload", "axi_clk_delay", "macro_clock_")),
-    ("hold buffers", 0xc4c4c4, ("hold",)),
-    ("other cells", 0x6a6a6a, ()),
-    ("fill and taps", 0xececec, ()),
-]
-categories = units + greys
-fill_masters = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+units = unit_names.units
+categories = unit_names.categories
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -71,8 +55,11 @@ def layers_named(name):
     return [i for i in layout.layer_indexes() if layout.get_info(i).name == name]
 
 
-# Units by name
-label = {}
+# Units by name, then by connection
+die, masters, nets = unit_names.read_def(def_file)
+die = db.Box(*die)
+attribute = globals().get("attribute", "1") != "0"
+label = unit_names.label_instances(masters, nets, vote=attribute)
 boxes = {}
 macros = []
 for instance in top.each_inst():
@@ -80,86 +67,15 @@ for instance in top.each_inst():
     if name is None:
         continue
     name = name.replace("\\", "")
-    box = instance.bbox()
-    if box.height() > 4 / layout.dbu:
-        macros.append(box)
-        continue
-    boxes[name] = box
-    if fill_masters.match(instance.cell.name):
-        label[name] = "fill and taps"
-        continue
-    for category, _, prefixes in categories:
-        if name.startswith(prefixes):
-            label[name] = category
-            break
-
-# Connections of the signal nets, from the DEF text
-# A net's connections come before its first "+" or ";", and the routing after them is skipped.
-nets = []
-die = None
-with open(def_file) as file:
-    for line in file:
-        if line.startswith("DIEAREA"):
-            corners = [int(value) for value in re.findall(r"-?\d+", line)]
-            die = db.Box(corners[0], corners[1], corners[2], corners[3])
-        if line.startswith("NETS "):
-            break
-    members = None
-    for line in file:
-        if line.startswith("END NETS"):
-            break
-        text = line.strip()
-        if text.startswith("- "):
-            parts = text.split(None, 2)
-            text = parts[2] if len(parts) > 2 else ""
-            members = []
-        if members is None:
-            continue
-        ends = [text.find(mark) for mark in "+;" if mark in text]
-        head = text[: min(ends)] if ends else text
-        found = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", head)
-        members.extend(name.replace("\\", "") for name in found if name != "PIN")
-        if ends:
-            nets.append(members)
-            members = None
-if die is None:
-    raise RuntimeError(f"{def_file} has no DIEAREA")
-
-# Units by connection
-# Synthesis renames most combinational cells (_12345_), and the repair steps add buffers with their own
-# names, so such a cell takes the unit that most of its small nets lead to, a round at a time.
-attribute = globals().get("attribute", "1") != "0"
-open_names = [name for name in boxes if name not in label]
-if attribute:
-    neighbours = collections.defaultdict(list)
-    for members in nets:
-        if len(members) < 2 or len(members) > 16:
-            continue
-        weight = 1.0 / (len(members) - 1)
-        for name in members:
-            if name in boxes and name not in label:
-                neighbours[name].extend((other, weight) for other in members if other != name)
-    voters = {category for category, _, _ in units if category != "spares"}
-    for _ in range(50):
-        found = {}
-        for name in open_names:
-            if name in label:
-                continue
-            votes = collections.Counter()
-            for other, weight in neighbours.get(name, ()):
-                owner = label.get(other)
-                if owner in voters:
-                    votes[owner] += weight
-            if votes:
-                found[name] = max(sorted(votes), key=votes.get)
-        if not found:
-            break
-        label.update(found)
-for name in open_names:
-    label.setdefault(name, "other cells")
+    if name not in masters:
+        raise RuntimeError(f"{name} is in the layout and not in the components of {def_file}")
+    if unit_names.is_macro(masters[name]):
+        macros.append(instance.bbox())
+    else:
+        boxes[name] = instance.bbox()
 
 # Drawing layers
-counts = collections.Counter(label.values())
+counts = collections.Counter(label[name] for name in boxes)
 index = {}
 for number, (category, _, _) in enumerate(categories):
     index[category] = layout.layer(db.LayerInfo(1000 + number, 0, "UNIT_%d" % number))

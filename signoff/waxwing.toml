@@ -88,6 +88,7 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register block answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of both responses is always 0"
 
-# No [power] macro_mw: the fakeregfile's Liberty already gives each macro about 4.7 mW on the workload
-# (1.345 pJ per edge on rclk and on wclk), above the 2 mW we take for a 128x64 register file at this clock.
+# No [power] macro_mw: the fakeregfile's Liberty charges 1.345 pJ for each edge on rclk and wclk, and with
+# the port clocks gated by the enables it gives each macro about 2.1 mW on the workload. That is above the
+# 2 mW we take for a 128x64 register file at this clock, which make check-macro-floor holds for each macro.
 # sign-off adds macro_mw on top of Liberty and refuses 0, so the entry is left out rather than zeroed.
