@@ -415,7 +415,13 @@ Liberty pins.
    * - ``u_header_1``
      - header bits [95:64], the applied class and spare bits
 
-Both clock pins of every macro are on ``clk`` and the write mask is tied high.
+Each clock pin of a macro takes ``clk`` through a clock gate of its own in
+``waxwing_sram``, opened by that port's enable (``ren_in`` for ``rclk``,
+``wen_in`` for ``wclk``), so a port is clocked only in a cycle in which it
+reads or writes. The macro's Liberty charges an idle edge as much as an
+access, and on the workload the ports are busy in fewer than half the cycles
+(see Power). In ``shift``, ``scan_enable`` opens these gates as it opens every
+other gate in the block. The write mask is tied high.
 A read returns the word from before the clock edge at which it is issued, and
 the data holds until the next read. The design never reads a slot in the cycle
 in which it is written. Data is written at the end of D, and the header
@@ -712,6 +718,76 @@ cell power comes from the activity of the workload run at TT. The block is
 flat, so the 3% is not shared with a lower level, but the chip's drop to these
 pins adds to it.
 
+Power
+-----
+
+The block's power is taken at TT in ``func`` on the testbench's workload run
+(``+test=workload``), as the sign-off computes it from the activity of that
+run on the final netlist and the extracted parasitics. ``make power-report``
+splits a sign-off's figure by kind of power, by unit, by macro and by clock
+gate (``scripts/power_report.py``), and ``make signoff`` writes that report
+after each sign-off. Every macro figure rests on the typical-only Liberty of
+``fakeregfile_128x64`` and is an estimate, and so is every total that
+contains one.
+
+Release 1.1 is the reference for any later change (run REL13, full report in
+``runs/power_rel13.rst``). Of its 65.96 mW, 87% is internal power, 11%
+switching and 2% leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (REL13)
+     - Share
+   * - macros
+     - 47.42 mW
+     - 71.9%
+   * - clock tree (3,263 buffers)
+     - 5.30 mW
+     - 8.0%
+   * - ingress
+     - 3.74 mW
+     - 5.7%
+   * - egress
+     - 2.97 mW
+     - 4.5%
+   * - order control
+     - 1.18 mW
+     - 1.8%
+   * - scoreboard
+     - 1.09 mW
+     - 1.7%
+   * - queue table
+     - 0.95 mW
+     - 1.4%
+   * - write buffer
+     - 0.75 mW
+     - 1.1%
+   * - response
+     - 0.53 mW
+     - 0.8%
+   * - window match, AXI registers, spares, hold buffers
+     - 1.24 mW
+     - 1.9%
+   * - cells that no unit claims (mostly repair buffers)
+     - 0.79 mW
+     - 1.2%
+   * - all but the macros
+     - 18.54 mW
+     - 28.1%
+
+The macros' Liberty charges 1.345 pJ for every edge on ``rclk`` and on
+``wclk``, whether the port reads, writes or idles. With both pins on ``clk``,
+each macro took 4.58 mW of internal power in every cycle, although the
+workload has the read enables high 40 to 41% of the time and the write
+enables 45 to 49%. The 199 clock gates of release 1.1 hold 13,556 of the
+16,083 register clock pins (84%), and most of them are open for under 4% of
+the cycles. The busiest are the ingress D and S stage gates (71%) and the
+egress output, grant and read gates (69%). The 2,527 pins clocked in every
+cycle were the 20 macro pins, 2,386 flops on ``clk`` and the 121 flops on
+``axi_clk``.
+
 Timing plan
 -----------
 
@@ -830,8 +906,9 @@ uncertainty.
 Macro clocks
 ~~~~~~~~~~~~
 
-The macro clock pins are taken out of the tree builder's balancing and tapped
-from the register tree about 60 ps early. The macros need 50 ps of hold (55
+The macro clock gates are taken out of the tree builder's balancing and
+tapped from the register tree, so that the macro clock pins see their edge
+about 60 ps early. The macros need 50 ps of hold (55
 ps with the 10% derate) plus 10 ps of uncertainty after their clock edge. An
 LVT flop at FF has 30 to 60 ps from clock to Q. With the macro clock on time,
 about 800 macro inputs would each need three to five hold buffers. With the
@@ -841,6 +918,15 @@ flop's edge, which its clock to Q alone meets. The write paths give up those
 is set in the clock-tree stage and checked at FF in both modes. The clock-tree
 and routed run records will report hold at the macro pins and the number of hold
 buffers.
+
+Each macro has one tap buffer beside its clock pins. The tap drives the two
+clock gates of that macro, and each gate drives its pin through a ``BUFx4`` of
+its own, because an ``ICGx1`` alone takes 60 ps at FF into the pin's 23 fF. The
+60 ps lead is measured at the macro pins, after the gate and the buffer, so the
+gates' enables are captured earlier still, by the delay of the gate and the
+buffer. An enable comes
+from the same logic as the macro's ``ren_in`` or ``wen_in`` and is timed to
+the gate's clock pin like any other clock-gate enable.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

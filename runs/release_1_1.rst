@@ -7,7 +7,7 @@ and with ``--release``. REL12 ran on from its stage stamps after a session
 stop and two flow fixes; REL13 (at the end) is one uninterrupted ``make
 signoff`` from a clean checkout of ``bf7c2c3`` on an empty build folder, and
 gave every figure of REL12 again. REL11, the first release run of release 1.1 (at
-``c1da7be``), also signed off both revisions but missed two bars of issue 14
+``c1da7be``), also signed off both revisions but missed two of the release 1.1 targets
 (hold at FF and a single ECO route); its record follows as it was written,
 with the causes and fixes that led to REL12.
 
@@ -20,7 +20,7 @@ THREADS=10`` in the same clone. It ran in one session without a stop, from
 00:01:40 to 03:34:55 UTC for the make (3 h 33 min); the views took 16 min
 25 s after it. No stage was restarted, and no file of the clone was edited during the
 run; the make wrote ``runs/signoff.csv`` as its ``--record`` runs do.
-``c1da7be`` carries the fixes of issue 14 and the tree-stage fix of L9's
+``c1da7be`` carries the release 1.1 fixes and the tree-stage fix of L9's
 clock-pin slew (``f513b4c``, ``flow/cts.tcl``), with ``signoff/pending``
 empty. The make ran ``signoff-a0`` (A0 from synthesis to GDS, every own check
 and negative, pictures, path and hold-buffer reports, sign-off with
@@ -35,8 +35,8 @@ sign-offs with ``--release``, 6 threads each). Every one passed:
    SIGNOFF PASS waxwing: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS waxwing_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both revisions of release 1.1 are signed off by this run. Two bars of
-issue 14 are not met in it:
+Both revisions of release 1.1 are signed off by this run. Two release 1.1
+targets are not met in it:
 
 * Item 4: hold at FF is +2.0 ps in both modes against the +3 ps asked. Its
   cause and a fix tried on a copy of this build are below. The fix came
@@ -44,7 +44,7 @@ issue 14 are not met in it:
 * Item 5: the A0 ECO route still stopped once with DRT-1231 and routed on
   its second try (below). Its cause is not known.
 
-Every other bar of the issue is met here: sign-off with 20 ps of pin skew
+Every other release 1.1 target is met here: sign-off with 20 ps of pin skew
 between the clocks, the crossing at every corner with the pins 20 ps apart
 either way, view SDCs that load alone, scan-link hold buffers halved with
 16 balanced chains and the spare flops on their chains, clock-pin slew under
@@ -69,7 +69,7 @@ typical-only macro views and are estimates.
      - +12.1 ps
      - +10.8 ps
      - +10.8 ps
-   * - hold, FF in func and shift (0; issue 14 asks +3 ps)
+   * - hold, FF in func and shift (0; release target +3 ps)
      - +1.6 ps
      - **+2.0 ps**
      - **+2.0 ps**
@@ -77,7 +77,7 @@ typical-only macro views and are estimates.
      - 43.7 ps
      - 44.8 ps
      - 44.8 ps
-   * - clock-pin slew at TT (60 ps; issue 14 asks 57 ps)
+   * - clock-pin slew at TT (60 ps; release target 57 ps)
      - 59.1 ps
      - 46.6 ps
      - 46.6 ps
@@ -430,7 +430,7 @@ typical-only macro views):
      - +10.8 ps
      - +10.8 ps
      - +10.7 ps
-   * - hold, FF in func and shift (issue 14 asks +3 ps)
+   * - hold, FF in func and shift (release target +3 ps)
      - +2.0 ps
      - **+4.5 ps**
      - **+4.6 ps**
@@ -438,7 +438,7 @@ typical-only macro views):
      - 44.8 ps
      - 44.8 ps
      - 44.8 ps
-   * - clock-pin slew at TT (issue 14 asks 57 ps)
+   * - clock-pin slew at TT (release target 57 ps)
      - 46.6 ps
      - 46.6 ps
      - 46.6 ps

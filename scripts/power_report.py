@@ -366,6 +366,7 @@ def run(arguments):
 
     # Register clock pins, traced up to the ports
     pins = collections.OrderedDict()
+    flop_units = {}
     for instance, master in masters.items():
         if sequential_masters.match(master):
             names = ["CLK"]
@@ -380,6 +381,11 @@ def run(arguments):
             entry[1 if sequential_masters.match(master) else 2] += 1
             if gate_count:
                 entry[3] += 1
+            if sequential_masters.match(master):
+                flop_entry = flop_units.setdefault(label[instance], [0, 0.0, 0, 0.0])
+                column = 2 if gate_count else 0
+                flop_entry[column] += 1
+                flop_entry[column + 1] += instances[instance][1][3]
     gated_pins = sum(entry[3] for entry in pins.values())
     behind_gates = sum(gate["registers"] for gate in gates)
 
@@ -400,8 +406,8 @@ def run(arguments):
     paragraph(f"Run {arguments.run}'s sign-off gives {power_mw:.2f} mW for the block on the workload, which lasts "
         f"{figures['workload_ns']:,.1f} ns with ``clk`` toggling {clock_rate:.5g} times a second "
         f"(a {2e9 / clock_rate:.3f} ns period). "
-        f"The figures below are read from ``{signoff}/report.json``, ``power/instances.tsv`` and "
-        f"``activity/activity.tcl`` in that sign-off, and from ``{arguments.def_file}``. "
+        "The figures below are read from ``report.json``, ``power/instances.tsv`` and "
+        "``activity/activity.tcl`` in that sign-off's folder, and from the run's final DEF. "
         "Nothing was simulated or analysed again for this report.\n")
     paragraph(f"The {macro_count} ``fakeregfile_128x64`` macros take {share(figures['macro_power_mw'], power_mw)} % of the total. "
         "Their power comes from the typical-only Liberty model of the macro, so every macro figure, and the "
@@ -494,6 +500,18 @@ def run(arguments):
     rows.append(("all", f"{total_pins:,}", f"{sum(e[1] for e in pins.values()):,}", sum(e[2] for e in pins.values()),
                  f"{gated_pins:,}", share(gated_pins, total_pins), f"{total_pins - gated_pins:,}"))
     add(table(["clock", "clock pins", "flops", "macro pins", "behind a gate", "% behind a gate", "no gate (every cycle)"], rows))
+
+    paragraph("The flops of each unit, split by whether a gate stands between them and the port, with the power of "
+        "those flops alone (their clock pins, outputs and leakage; the logic they feed is counted elsewhere).\n")
+    rows = []
+    for unit in [category for category, _, _ in unit_names.categories] + sorted(flop_units):
+        if unit not in flop_units or any(row[0] == unit for row in rows):
+            continue
+        free, free_w, gated, gated_w = flop_units[unit]
+        rows.append((unit, f"{free:,}", f"{mw(free_w):.3f}", f"{gated:,}", f"{mw(gated_w):.3f}"))
+    totals = [sum(entry[column] for entry in flop_units.values()) for column in range(4)]
+    rows.append(("all", f"{totals[0]:,}", f"{mw(totals[1]):.3f}", f"{totals[2]:,}", f"{mw(totals[3]):.3f}"))
+    add(table(["unit", "flops without a gate", "their mW", "flops behind a gate", "their mW"], rows))
 
     # Totals
     print(f"power_report: run {arguments.run}, power_mw {power_mw:.3f}, unit sum {unit_total_mw:.3f} ({100 * closure:+.3f} %)")

@@ -34,7 +34,7 @@ GDS of both revisions equals REL12's on every layer. `runs/signoff.csv` holds
 that record, and every figure below comes from REL12 (equal in REL13) unless
 another run is named.
 
-Release 1.1 answers issue 14's reading of the hand-off:
+Release 1.1 answers a reading of the release 1.0 hand-off:
 
 - Clock pins: each pin drives one `BUFx12` beside it, both pins have the same
   driving cell with a 30 ps edge, the trees are balanced from the pins, and
@@ -58,16 +58,16 @@ Release 1.1 answers issue 14's reading of the hand-off:
   beside the S stage, as the specification's floorplan now says.
 
 REL11 (`c1da7be`), the first release run of release 1.1, signed off both
-revisions too but missed two bars of the issue, which REL12 meets: hold at FF
+revisions too but missed two release targets, which REL12 meets: hold at FF
 (+2.0 ps in REL11) and a single ECO route (REL11 stopped once with
 DRT-1231).
 
 | Item | REL (1.0, A0) | REL12 A0 | REL12 B1 |
 |---|---|---|---|
 | Setup, func at SS | +12.1 ps | +10.8 ps | +10.7 ps |
-| Hold at FF, both modes (issue 14 asks +3) | +1.6 ps | +4.5 ps | +4.6 ps |
+| Hold at FF, both modes (release target +3) | +1.6 ps | +4.5 ps | +4.6 ps |
 | `clk` port skew at SS (limit 58.8) | 43.7 ps | 44.8 ps | 44.8 ps |
-| Clock-pin slew at TT (limit 60, issue 14 asks 57) | 59.1 ps | 46.6 ps | 46.6 ps |
+| Clock-pin slew at TT (limit 60, release target 57) | 59.1 ps | 46.6 ps | 46.6 ps |
 | Pin skew between `clk` and `axi_clk` | a lead of 11.1 to 30 ps asked of the chip | 20 ps either way, timed in the SDC; crossing met at SS, TT, FF (worst +6.1 ps) | the same |
 | Hold buffers | 3,503 (1,962 on scan links) | 2,934 (927 on scan links) | the same |
 | Cells, cell area | 60,702, 10,823 um2 | 60,204, 10,766 um2 | the same |
