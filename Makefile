@@ -378,7 +378,8 @@ signoff-a0: gds
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	wait; cat $(BUILD)/logs/signoff.log; \
 	[ "$$(cat $(BUILD)/logs/signoff.status)" = 0 ] || status=1; \
-	for target in power-report power-report-negative check-macro-floor check-macro-floor-negative; do \
+	for target in power-report power-report-negative power-corners power-corners-negative check-macro-floor \
+	  check-macro-floor-negative; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "signoff $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
 	exit $$status
