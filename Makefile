@@ -404,7 +404,8 @@ POWER_CHECKS := $(BUILD)/checks/power_report
 
 power-report:
 	@mkdir -p $(dir $(POWER_OUT))
-	python3 scripts/power_report.py --signoff $(SIGNOFF_DIR) --def $(POWER_DEF) --run $(RUN) --out $(POWER_OUT)
+	python3 scripts/power_report.py --signoff $(SIGNOFF_DIR) --def $(POWER_DEF) --run $(RUN) --out $(POWER_OUT) \
+	  --config $(MACRO_CONFIG)
 
 # The report must reject a copy of the sign-off with one power line garbled, and one without the activity
 # of a macro's write enable. Unchanged inputs are linked, not copied.

@@ -485,3 +485,82 @@ the same figures and the same GDS.
      - trial placement of ``92ca96f`` (51 of 886 flops east); REL12: placed
        west (``runs/rel12_units.png``), floorplan check passes, reserve
        157.6 ps
+
+Release 1.2
+-----------
+
+Release 1.1's power was read by part for the first time, and five cases came
+out of it. The reference is REL13's sign-off of release 1.1
+(``runs/power_rel13.rst``), and REL14 (``runs/release_1_2.rst``) is the
+first build with the fixes. Release 1.2 is not made yet, because B1 on
+REL14's A0 failed setup (K5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 15 7
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - K1
+     - The block's 65.96 mW on the workload had never been split, so no change
+       to the RTL or the flow could be judged against a reference.
+     - major
+     - ``make power-report`` splits a sign-off's power by kind, unit, macro
+       and clock gate, and ``make power-corners`` by mode and corner; both
+       run after every A0 sign-off. Release 1.1's report is the reference,
+       in the specification's Power section.
+     - ``power-report-negative`` (a garbled power line, a missing enable's
+       activity), ``power-corners-negative`` (a missing SPEF); both reports
+       must add up to the sign-off's own total
+     - REL13: 65.96 mW, macros 47.42 mW, all else 18.54 mW; REL14: 40.51 mW
+   * - K2
+     - Every register file's ``rclk`` and ``wclk`` saw every ``clk`` edge,
+       and the macro's Liberty charges an idle edge as much as an access:
+       4.58 mW a macro, while the workload's read enables are high 40 to 41%
+       of the time and its write enables 45 to 49%.
+     - major
+     - A ``waxwing_clock_gate`` in front of each port clock, opened by that
+       port's enable, with ``scan_enable`` on its test pin. The tree stage
+       hangs both gates of a macro on its tap, and each gate drives its pin
+       through a ``BUFx4``, since an ``ICGx1`` alone took 60 ps at FF (W1).
+     - RTL and B1 benches unchanged, gate-level simulation and equivalence
+       in sign-off, ``scripts/check_clock.tcl`` (macro pins 45 to 90 ps ahead
+       at FF), the power report's clock share of each macro pin
+     - REL14: macros 22.03 mW, block 40.51 mW, all else 18.48 mW, macro pins
+       72.3 to 82.4 ps ahead at FF, A0 SIGNOFF PASS
+   * - K3
+     - A gated register file can enter the power and IR drop figures below
+       the 2 mW that the specification takes for it.
+     - minor
+     - ``make check-macro-floor`` after each sign-off. Where a macro falls
+       below 2 mW, the revision's configuration adds the difference to
+       every macro (``[power]`` ``macro_mw``).
+     - ``check-macro-floor-negative`` (a macro at 1.5 mW)
+     - REL14: A0 smallest 2.087 mW, no addition; B1 1.995 mW, so B1 now adds
+       0.05 mW (not yet run)
+   * - K4
+     - After the register files, the clock tree (5.30 mW), the 2,507 flops
+       that no gate stops (2.64 mW), the hold buffers (0.29 mW) and the long
+       wires of the scattered response unit are the next causes.
+     - minor
+     - None in release 1.2. The power target was met by K2 alone, and each
+       of these needs an RTL or tree change with a sign-off of its own
+       (``runs/release_1_2.rst``).
+     - the power report's unit and flop tables
+     - REL14: tree 5.24 mW, ungated flops 2.65 mW, hold buffers 0.20 mW
+       (2,384), response 0.53 mW
+   * - K5
+     - B1 on a new A0 placement missed setup through the same-source compare:
+       the respin reserve holds 150 ps through ``hold_s`` and ``forward_s``
+       in A0, but nothing bounds ``same_source_s``, whose A0 loads are only
+       the ``u_axi_regs`` counters.
+     - major
+     - Open. A0's flow must bound the arrival at ``same_source_s`` as it
+       bounds ``forward_s``, and ``scripts/check_reserve.tcl`` must read it.
+     - ``scripts/check_reserve.tcl`` on B1 (``check-b1-reserve``), B1's
+       sign-off
+     - REL14 B1: -37.4 ps at SS (REL12 +15.7 ps), SIGNOFF FAIL on slack only

@@ -44,6 +44,12 @@ specification's limits in ``signoff/waxwing.limits.toml``.
      - 10 ns
      - the AXI4-Lite channel registers
 
+``clk`` reaches most of its registers through clock gates. In release 1.2
+(REL14) 219 gates hold 13,576 of its 15,962 register clock pins: 199 gates
+stop flops in cycles in which they load nothing, and 20 stop the macros' port
+clocks in cycles without an access. The gates are ``ICGx1`` cells behind
+``waxwing_clock_gate``, and ``scan_enable`` opens every one of them.
+
 ``axi_clk`` is made outside the block by dividing the source of ``clk`` by two,
 so each rising edge of ``axi_clk`` lines up with a rising edge of ``clk`` at the
 pins. Both clocks are declared with their edges at 0, and the crossing between
@@ -712,8 +718,10 @@ a 4.18 um pitch), which take about 3% of the M7 tracks
 
 Static IR drop must stay within 3% per rail (VDD and VSS each), measured from
 the M8 and M9 pins, with every macro taken at 2 mW or more. At the TT supply of 0.70 V
-this is 21 mV. Liberty gives each register file 4.7 mW on the workload, so
-the ten macros alone draw about 67 mA (6.7 mA each). The
+this is 21 mV. With its port clocks gated, Liberty gives each register file
+2.1 to 2.3 mW on the workload (REL14), so the ten macros alone draw about
+31 mA. Release 1.1 took 4.7 mW a macro, since both of its clock pins saw
+every edge. The
 cell power comes from the activity of the workload run at TT. The block is
 flat, so the 3% is not shared with a lower level, but the chip's drop to these
 pins adds to it.
@@ -787,6 +795,52 @@ the cycles. The busiest are the ingress D and S stage gates (71%) and the
 egress output, grant and read gates (69%). The 2,527 pins clocked in every
 cycle were the 20 macro pins, 2,386 flops on ``clk`` and the 121 flops on
 ``axi_clk``.
+
+Release 1.2 gates each macro port's clock with that port's enable (see
+Memories). The macros fall to 22.03 mW and the block to 40.51 mW, and
+everything but the macros to 18.48 mW (run REL14, ``runs/power_rel14.rst``,
+``runs/release_1_2.rst``). The saving rests on the fake macro's Liberty,
+which charges every edge alike. A compiled memory spends much less on an
+edge without an access, so on a real memory the gates would save less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT on the workload
+     - Release 1.1 (REL13)
+     - Release 1.2 (REL14)
+   * - block
+     - 65.96 mW
+     - 40.51 mW
+   * - macros
+     - 47.42 mW
+     - 22.03 mW
+   * - all but the macros
+     - 18.54 mW
+     - 18.48 mW
+   * - one macro, data slice and header
+     - 4.74 and 4.72 mW
+     - 2.23 and 2.09 mW
+   * - clock tree, hold buffers
+     - 5.30 and 0.29 mW
+     - 5.24 and 0.20 mW
+   * - register clock pins behind a gate
+     - 13,556 of 16,083
+     - 13,576 of 16,083
+
+The next milliwatts lie in the clock tree (5.24 mW), the flops that no gate
+stops (2,507 flops, 2.65 mW, of which the queue table's 720 and the order
+control's 888 take 1.72 mW) and the busy ingress and egress stages, whose
+gates are open in about 70% of the cycles because the workload keeps them
+full. Release 1.2 changes none of them. Each needs its own RTL or tree
+change and a sign-off of its own, and the release target was met without
+them (``runs/release_1_2.rst`` gives the reasons one by one).
+
+Each macro must enter the power and IR drop figures at 2 mW or more. In
+REL14 the smallest, a header macro, takes 2.09 mW by its Liberty, so the
+sign-off needs no ``[power]`` macro addition. ``make check-macro-floor``
+holds this after every sign-off and fails if a macro falls below 2 mW, in
+which case ``signoff/waxwing.toml`` must add the difference to every macro.
 
 Timing plan
 -----------

@@ -52,6 +52,6 @@ signoff-b1: b1-final b1-synth b1-rtl b1-bench-files
 	$(MAKE) --no-print-directory check-macro-floor SIGNOFF_DIR=build/signoff/b1 MACRO_CONFIG=signoff/waxwing_b1.toml \
 	  || status=1; \
 	$(MAKE) --no-print-directory power-report SIGNOFF_DIR=build/signoff/b1 POWER_DEF=$(B1_FINAL)/6_final.def \
-	  POWER_OUT=$(BUILD)/reports/power_report_b1.rst || status=1; \
+	  MACRO_CONFIG=signoff/waxwing_b1.toml POWER_OUT=$(BUILD)/reports/power_report_b1.rst || status=1; \
 	echo "signoff_b1 $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt; \
 	exit $$status

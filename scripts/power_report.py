@@ -11,6 +11,7 @@ import re
 import statistics
 import sys
 import textwrap
+import tomllib
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -179,7 +180,12 @@ def main():
     parser.add_argument("--lef", action="append", help="cell LEF (repeatable); default: the kit's L and SL cells and the macro")
     parser.add_argument("--macro-mw", type=float, default=0.0,
                         help="[power] macro_mw of the sign-off configuration, which sign-off adds to each macro")
+    parser.add_argument("--config", help="sign-off configuration to take --macro-mw from")
     arguments = parser.parse_args()
+    if arguments.config:
+        with open(arguments.config, "rb") as file:
+            addition = tomllib.load(file).get("power", {}).get("macro_mw", {}).get("fakeregfile_128x64", 0.0)
+        arguments.macro_mw = float(addition)
     try:
         run(arguments)
     except InputError as error:
@@ -349,7 +355,7 @@ def run(arguments):
                     other.append(f"{instance}.{pin}")
         gates.append({
             "name": name,
-            "family": re.sub(r"\[\d+\]", "[*]", name),
+            "family": re.sub(r"(?<=_)\d+(?=\.)", "*", re.sub(r"\[\d+\]", "[*]", name)),
             "unit": label[name],
             "clock": root(pin_net.get((name, "CLK")))[0],
             "flops": flops,
@@ -463,7 +469,7 @@ def run(arguments):
     paragraph(f"Each ICG's ``GCLK`` is followed through clock buffers and inverters to the register clock pins "
         "behind it (flops and the macros' ``rclk`` and ``wclk``). A later gate on that tree counts as a gate "
         "of its own. The share open is the toggle rate of ``GCLK`` over that of the gate's ``CLK``. Gates "
-        "that differ only in a generate index form one family. "
+        "that differ only in a generate index or an instance number form one family. "
         f"``{os.path.basename(gate_list)}`` lists every gate, with the share of time its ``ENA`` is high.\n")
     families = collections.OrderedDict()
     for gate in sorted(gates, key=lambda gate: gate["family"]):

@@ -95,10 +95,13 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register block answers OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of both responses is always 0"
 
-# No [power] macro_mw: the fakeregfile's Liberty charges 1.345 pJ for each edge on rclk and wclk, and with
-# the port clocks gated by the enables it gives each macro about 2.1 mW on the workload. That is above the
-# 2 mW we take for a 128x64 register file at this clock, which make check-macro-floor holds for each macro.
-# sign-off adds macro_mw on top of Liberty and refuses 0, so the entry is left out rather than zeroed.
+# The fakeregfile's Liberty charges 1.345 pJ for each edge on rclk and wclk, and with the port clocks gated
+# by the enables it gives each macro 2.0 to 2.2 mW on B1's workload. B1 forwards only from the own source,
+# so it reads the data macros less often than A0, and REL14 read the second header macro at 1.995 mW. We
+# take a 128x64 register file at 2 mW or more, so every macro gets 0.05 mW on top of its Liberty power, and
+# make check-macro-floor holds each macro at 2 mW with the addition.
+[power]
+macro_mw.fakeregfile_128x64 = 0.05
 
 # spare and tie cells only: nothing added, moved or resized
 [[goal]]

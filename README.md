@@ -11,6 +11,40 @@ A0 with two changes made from spare cells in routing and via layers alone.
 
 ![Units of the routed layout, run REL12](runs/rel12_units.png)
 
+## Release 1.2 (open)
+
+**Release 1.2 is not signed off yet; release 1.1 stays the signed-off release.**
+Release 1.2 cuts the block's power. Each register-file port is now clocked
+only in cycles in which it reads or writes (`rtl/waxwing_sram.v`, commit
+`d91b966`), since the fake register file's Liberty charges every clock edge as
+an access. REL14 (`runs/release_1_2.rst`), one `make signoff THREADS=12` from
+a clean checkout of `d91b966` on an empty build folder, signed off A0 with
+`--record` at 40.51 mW against release 1.1's 65.96 mW (an estimate, on the
+typical-only macro views), with every other A0 bar of release 1.1 held. B1
+failed setup by 37.4 ps at SS through the same-source compare, which the
+respin reserve does not cover (review row K5), so release 1.2 stays open until
+A0's flow bounds that path and both revisions are built again. The power of
+each run is split by kind, unit, macro and clock gate in `runs/power_rel13.rst`
+and `runs/power_rel14.rst` (`make power-report`), and by mode and corner in the
+integration notes (`make power-corners`).
+
+| Item | Release 1.1 A0 (REL13) | REL14 A0 | REL14 B1 |
+|---|---|---|---|
+| Power at TT, workload (estimate; target at most 49.5 mW) | 65.96 mW | 40.51 mW | 39.59 mW (B1 within 1% of A0: missed, -2.3%) |
+| Register files | 47.42 mW | 22.03 mW | 21.13 mW |
+| All but the register files (at most 18.54 mW) | 18.54 mW | 18.48 mW | 18.46 mW |
+| Internal, switching, leakage | 57.34, 7.17, 1.46 mW | 32.01, 7.04, 1.46 mW | 31.12, 7.01, 1.46 mW |
+| Smallest register file (at least 2 mW) | 4.72 mW | 2.09 mW | 1.995 mW (B1 now adds 0.05 mW) |
+| Setup, func at SS | +10.8 ps | +8.9 ps | -37.4 ps (failed) |
+| Hold at FF, both modes (release target +3) | +4.5 ps | +4.5 ps | +4.5 ps |
+| `clk` port skew at SS (limit 58.8) | 44.8 ps | 35.5 ps | 35.5 ps |
+| Clock-pin slew at TT (release target 57) | 46.6 ps | 43.8 ps | 43.8 ps |
+| Hold buffers | 2,934 | 2,384 | the same |
+| Cells, cell area | 60,204, 10,766 um2 | 59,834, 10,734 um2 | the same, 1 and 14 spare cells used |
+| Static IR drop, VDD and VSS | 1.59%, 1.92% | 0.78%, 0.94% | 0.75%, 0.91% |
+| Respin reserve through `hold_s` (at least 150 ps on A0) | 157.6 ps | 155.4 ps | -37.4 ps (B1 spends it) |
+| ECO routes | one try each | one try each | one try |
+
 ## Release 1.1
 
 **Both revisions of release 1.1 are signed off.** Release 1.1 is commit
@@ -165,15 +199,29 @@ Closed:
 - Own checks on the final databases, each with a negative target that must
   fail: keep-out and floorplan, clock balance and port registers, CI
   constraints, four-state reset, scan shift, respin reserve and instance match.
+- Release 1.2's first part (REL14, `d91b966`): register-file port clocks
+  gated by their enables, A0 signed off with `--record` at 40.51 mW (target
+  49.5), the power of everything but the register files no higher than
+  release 1.1's, every register file at 2 mW or more in the power and IR
+  figures (`make check-macro-floor`), the power report by kind, unit, macro
+  and gate and the power by mode and corner, each with a negative target.
 
 Open:
 
-- The 1,193 hold buffers on the west inputs stay: their budget counts from the
-  mean register with a minimum of 0, and the derates of two clock paths that
-  share only the root take about 20 ps at FF. The port skew limit leaves no
-  room to clock those registers earlier.
-- The respin reserve covers `hold_s` and `forward_s` but not the same-source
-  compare, which B1E showed. B1 closed by taking the signal where it is made.
+- Release 1.2 is not made. B1 on REL14's A0 missed setup by 37.4 ps at SS
+  through the same-source compare, which the respin reserve covers only
+  through `hold_s` and `forward_s` (B1E showed it first). A0's flow must bound
+  `same_source_s` too, and both revisions must be built and signed off again
+  in one release run, with the views.
+- B1's power is 2.3% below A0's, outside the 1% asked, because B1 forwards
+  only from the own source and so reads the data register files less often
+  on the same workload. Everything but the register files is within 0.1%.
+- Release 1.2 made no cut in the registers, the clock tree (5.24 mW), the hold
+  buffers or the long wires; `runs/release_1_2.rst` gives the reasons.
+- The hold buffers on the west inputs (803 in REL14, 1,193 in REL13) stay:
+  their budget counts from the mean register with a minimum of 0, and the
+  derates of two clock paths that share only the root take about 20 ps at
+  FF. The port skew limit leaves no room to clock those registers earlier.
 - One surviving mutant (104) and the bench weaknesses in
   `doc/verification.rst`, B1's among them.
 
