@@ -333,6 +333,21 @@ took 1.995 mW. ``signoff/waxwing_b1.toml`` now adds 0.05 mW to each macro
 (``[power]`` ``macro_mw``), which lifts B1 to about 40.09 mW, 1.0% below A0;
 that configuration has not been signed off yet.
 
+Release runs
+~~~~~~~~~~~~
+
+``signoff-release`` then ran both sign-offs with ``--release`` (6 threads
+each), and the make ended at 22:23:21 UTC, 4 h 28 min after its start, with
+the exit status of B1's failure:
+
+.. code-block:: text
+
+   SIGNOFF PASS waxwing: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL waxwing_b1 (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
+
+A0 of release 1.2 passes every release bar, the lock and the record check
+included. B1 fails on the same setup path alone.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 

@@ -52,5 +52,5 @@ REL12 release 1.1 B1 (same make; route in one try; SIGNOFF PASS with --record an
 REL13 release 1.1 A0 (make signoff THREADS=12 from a clean checkout of bf7c2c3 on an empty build folder without a stop; SIGNOFF PASS with --record and with --release; runs/signoff.csv and GDS equal to REL12's),REL13,sign-off,0.010807,0.000,0.004548,0,0,10766,60204,64.6
 REL13 release 1.1 B1 (same make; route in one try; SIGNOFF PASS with --record and with --release; 13 masks changed; GDS equal to REL12's),REL13-B1,sign-off,0.010737,0.000,0.004583,0,0,10766,60204,64.6
 W1 tree stage with gated register-file clocks (make cts THREADS=12 on the working tree; stopped: no tree net early enough for an ICGx1 driving the macro pin),W1,clock tree,,,,,,,,
-REL14 release 1.2 A0 (make signoff THREADS=12 from a clean checkout of d91b966 on an empty build folder; gated register-file clocks; SIGNOFF PASS with --record; 40.51 mW),REL14,sign-off,0.008908,0.000,0.004529,0,0,10734,59834,64.5
-REL14 release 1.2 B1 (same make; route in one try; SIGNOFF FAIL on setup only; -37.4 ps through the same-source compare),REL14-B1,sign-off,-0.037368,-0.302,0.004529,0,0,10734,59834,64.5
+REL14 release 1.2 A0 (make signoff THREADS=12 from a clean checkout of d91b966 on an empty build folder; gated register-file clocks; SIGNOFF PASS with --record and with --release; 40.51 mW),REL14,sign-off,0.008908,0.000,0.004529,0,0,10734,59834,64.5
+REL14 release 1.2 B1 (same make; route in one try; SIGNOFF FAIL on setup only, with --record and with --release; -37.4 ps through the same-source compare),REL14-B1,sign-off,-0.037368,-0.302,0.004529,0,0,10734,59834,64.5

@@ -19,8 +19,9 @@ only in cycles in which it reads or writes (`rtl/waxwing_sram.v`, commit
 `d91b966`), since the fake register file's Liberty charges every clock edge as
 an access. REL14 (`runs/release_1_2.rst`), one `make signoff THREADS=12` from
 a clean checkout of `d91b966` on an empty build folder, signed off A0 with
-`--record` at 40.51 mW against release 1.1's 65.96 mW (an estimate, on the
-typical-only macro views), with every other A0 bar of release 1.1 held. B1
+`--record` and with `--release` at 40.51 mW against release 1.1's 65.96 mW (an
+estimate, on the typical-only macro views), with every other A0 bar of release
+1.1 held. B1
 failed setup by 37.4 ps at SS through the same-source compare, which the
 respin reserve does not cover (review row K5), so release 1.2 stays open until
 A0's flow bounds that path and both revisions are built again. The power of
@@ -200,11 +201,12 @@ Closed:
   fail: keep-out and floorplan, clock balance and port registers, CI
   constraints, four-state reset, scan shift, respin reserve and instance match.
 - Release 1.2's first part (REL14, `d91b966`): register-file port clocks
-  gated by their enables, A0 signed off with `--record` at 40.51 mW (target
-  49.5), the power of everything but the register files no higher than
-  release 1.1's, every register file at 2 mW or more in the power and IR
-  figures (`make check-macro-floor`), the power report by kind, unit, macro
-  and gate and the power by mode and corner, each with a negative target.
+  gated by their enables, A0 signed off with `--record` and `--release` at
+  40.51 mW (target 49.5), the power of everything but the register files no
+  higher than release 1.1's, every A0 register file at 2 mW or more in the
+  power and IR figures (`make check-macro-floor`), the power report by kind,
+  unit, macro and gate and the power by mode and corner, each with a
+  negative target.
 
 Open:
 
