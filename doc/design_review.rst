@@ -559,8 +559,10 @@ REL14's A0 failed setup (K5).
        in A0, but nothing bounds ``same_source_s``, whose A0 loads are only
        the ``u_axi_regs`` counters.
      - major
-     - Open. A0's flow must bound the arrival at ``same_source_s`` as it
-       bounds ``forward_s``, and ``scripts/check_reserve.tcl`` must read it.
+     - Open. A0's flow must hold the arrival at ``same_source_s`` close to
+       that of ``forward_s`` (REL14's A0: 1,150 against 960 ps at SS, while
+       every path through it kept 151.4 ps, so a 150 ps reserve through it
+       would not catch this), and ``scripts/check_reserve.tcl`` must read it.
      - ``scripts/check_reserve.tcl`` on B1 (``check-b1-reserve``), B1's
        sign-off
      - REL14 B1: -37.4 ps at SS (REL12 +15.7 ps), SIGNOFF FAIL on slack only

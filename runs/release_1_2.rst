@@ -312,10 +312,15 @@ holds 150 ps on every path through ``hold_s`` and ``forward_s`` in A0, but
 puts no bound on ``same_source_s``, whose only loads in A0 are the counters
 in ``u_axi_regs``. A new placement of A0 left the compare 53 ps later
 against the forward than in REL12, and a metal-only change cannot win that
-back. The fix belongs to A0: the flow's reserve must bound the arrival at
-``same_source_s`` as it bounds ``forward_s``, and ``check_reserve.tcl`` must
-read it. That change and a new run of both revisions did not fit in this
-session.
+back. The fix belongs to A0. On REL14's routed A0, with the extraction of
+``check_reserve.tcl``, the compare reaches the output of its keep cell at
+1,150 ps at SS against 960 ps for ``forward_s``, and the worst path through
+``same_source_s`` (to a ``u_axi_regs`` counter) keeps 151.4 ps. Adding
+``same_source_s`` to the reserve's list at 150 ps would therefore not have
+helped. The flow must hold its arrival close to that of ``forward_s``, so
+that B1's gate fits in ``forward_s``'s 150 ps, and ``check_reserve.tcl`` must
+read that arrival. That change and a new run of both revisions did not fit
+in this session.
 
 B1's power
 ~~~~~~~~~~
