@@ -14,7 +14,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 
 RTL := $(sort $(wildcard rtl/*.v))
-SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl constraints/func.sdc
+SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl flow/respin_same_source.tcl constraints/func.sdc
 
 .PHONY: all signoff-a0 signoff-b1 signoff-release pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
 
@@ -304,8 +304,9 @@ check-clock-negative: $(BUILD)/3_place.odb
 	@echo "ok    check_clock rejects a database without a tree:"
 	@grep '^FAIL' $(BUILD)/checks/check_clock_broken.log
 
-# check_reserve.tcl holds the setup slack through hold_s and forward_s to the 150 ps respin reserve. The
-# stitched database, before any repair, lacks the reserve, so the check must fail on it.
+# check_reserve.tcl holds the setup slack through hold_s and forward_s to the 150 ps respin reserve, and
+# forward_s's slack less the same-source compare's lateness behind it to the same. The stitched database,
+# before any repair, lacks both, so the check must fail on it.
 check-reserve: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/checks
 	DATABASE=$< $(OPENROAD) scripts/check_reserve.tcl > $(BUILD)/checks/check_reserve.log 2>&1; status=$$?; \
@@ -322,6 +323,8 @@ check-reserve-negative: $(BUILD)/3_3_scan_chains.odb
 	  echo "FAIL  check_reserve passed the database before repair"; exit 1; fi
 	@grep -q '^FAIL  hold_s: worst setup slack' $(BUILD)/checks/check_reserve_broken.log || \
 	  { echo "FAIL  short reserve not reported"; exit 1; }
+	@grep -q '^FAIL  same_source: compare at' $(BUILD)/checks/check_reserve_broken.log || \
+	  { echo "FAIL  late same-source compare not reported"; exit 1; }
 	@echo "ok    check_reserve rejects the database before repair:"
 	@grep '^FAIL' $(BUILD)/checks/check_reserve_broken.log
 

@@ -306,6 +306,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
+respin_bound_same_source
 
 # Repair at SS and FF together
 # scan_enable is left free in this session, so that the shift links between neighbouring flops get their

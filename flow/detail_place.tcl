@@ -30,6 +30,7 @@ detailed_placement
 # ended at +0.4 ps and the legalized placement read the respin reserve 1.7 ps short (148.3 of 150 ps,
 # scripts/check_reserve.tcl), while trials on 3 threads read 152.6 and 158.1 ps.
 estimate_parasitics -placement
+respin_bound_same_source
 repair_timing -setup -skip_pin_swap -setup_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -51,6 +51,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 # and -7.5 ps (shift) of hold at FF (run L2E). Setup is repaired again after hold, whose buffers can
 # lengthen a path.
 estimate_parasitics -global_routing
+respin_bound_same_source
 # -skip_pin_swap: the resizer's pin swap does not honour dont_touch on the respin nets (flow/detail_place.tcl).
 repair_timing -setup -skip_pin_swap -setup_margin 20 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]

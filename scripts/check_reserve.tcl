@@ -1,4 +1,5 @@
-# Setup slack through the respin decision nets against the 150 ps reserve, at SS with func.sdc alone
+# Setup slack through the respin decision nets against the 150 ps reserve, at SS with func.sdc alone, and
+# the same-source compare that B1 adds to them
 # DATABASE picks the layout; a database without a clock tree is timed with ideal clocks.
 
 source flow/setup.tcl
@@ -40,6 +41,7 @@ puts "check_reserve: [file tail $::env(DATABASE)], clocks [expr {$tree ? "propag
 # B1 spends the reserve, so its check passes RESERVE_PS=0 and reads how much of it was used.
 set reserve_ps [expr {[info exists ::env(RESERVE_PS)] ? $::env(RESERVE_PS) : 150}]
 set failures 0
+set slack [dict create]
 foreach name {hold_s forward_s} {
   set nets [get_nets -hierarchical *$name]
   if {[llength $nets] != 1} {
@@ -55,8 +57,36 @@ foreach name {hold_s forward_s} {
   }
   # The SDC sets ps as its time unit, and properties come in it.
   set slack_ps [get_property [lindex $paths 0] slack]
+  dict set slack $name $slack_ps
   set line [format "%s: worst setup slack %.1f ps, reserve %d ps" $name $slack_ps $reserve_ps]
   if {$slack_ps >= $reserve_ps} {
+    puts "ok    $line"
+  } else {
+    puts "FAIL  $line"
+    incr failures
+  }
+}
+
+# Same-source compare
+# B1 gates forward_s with it (flow/respin_same_source.tcl). Where the compare reaches its buffer after
+# forward_s, B1's path through hold_s is that much longer than forward_s's, so forward_s's slack less the
+# difference must keep the reserve. In B1's netlist the compare reaches hold_s, and the hold_s line above
+# times that path itself.
+source flow/respin_same_source.tcl
+lassign [respin_same_source_pins] same forward
+if {[llength [find_timing_paths -path_delay max -through $same -through [get_nets -hierarchical *hold_s]]]} {
+  puts "ok    same_source: the compare reaches hold_s in this netlist, so the hold_s line times it"
+} elseif {![dict exists $slack forward_s]} {
+  puts "FAIL  same_source: no slack through forward_s to compare with"
+  incr failures
+} else {
+  set same_ps [respin_arrival $same]
+  set forward_ps [respin_arrival $forward]
+  set late_ps [expr {max(0.0, $same_ps - $forward_ps)}]
+  set left_ps [expr {[dict get $slack forward_s] - $late_ps}]
+  set line [format "same_source: compare at %.1f ps, forward_s at %.1f ps, forward_s's slack %.1f less %.1f leaves %.1f ps, reserve %d ps" \
+    $same_ps $forward_ps [dict get $slack forward_s] $late_ps $left_ps $reserve_ps]
+  if {$left_ps >= $reserve_ps} {
     puts "ok    $line"
   } else {
     puts "FAIL  $line"
