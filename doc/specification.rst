@@ -1211,6 +1211,22 @@ set (the OR at its D pin). Mapped to ASAP7 with ABC, the totals also moved in
 modules whose RTL did not change (``u_order_control`` by 62 cells), so the
 mapped count is no measure of the change.
 
+Placement can also leave the compare itself late. REL14's A0 brought it to
+its buffer 190 ps after ``forward_s`` at SS, while every path through
+``same_source_s`` (to the counters) kept 151.4 ps, and B1 on that A0 missed
+setup into ``hold_s`` by 37.4 ps: a 150 ps reserve through ``same_source_s``
+would not have caught it. Since commit ``85b55e3`` the placement, clock-tree
+and global-route repairs of A0 bound the compare's arrival at the input of
+``same_source_s``'s buffer, where ``flow/b1_eco.tcl`` takes it, by the
+latest arrival at ``forward_s`` that keeps the reserve: ``forward_s``'s
+arrival plus its slack under the flow's constraints, read in the same stage
+(``flow/respin_same_source.tcl``, ``flow/respin_reserve.tcl``; a flow-only
+``set_max_delay -probe``), so that B1's gate spends no more than the reserve
+kept for ``forward_s``. On the stitched database the compare came 131.9 ps
+after ``forward_s``; the placement repair brought it to 24 ps ahead. ``scripts/check_reserve.tcl`` reads
+``forward_s``'s slack less the compare's lateness behind it against the
+150 ps.
+
 Nets kept for B1
 ~~~~~~~~~~~~~~~~
 

@@ -8,16 +8,22 @@ if {[llength $reserve_nets] != 2} { error "expected the two respin decision nets
 set_max_delay [expr {[get_property [get_clocks clk] period] - $respin_reserve_ps}] -through $reserve_nets
 
 # Same-source bound
-# A stage calls respin_bound_same_source once its parasitics are in place: the compare that B1 gates
-# forward_s with must then reach its buffer no later than forward_s arrives (flow/respin_same_source.tcl).
-# REL14's placement left it 190 ps behind forward_s at SS, and B1 on that A0 missed setup by 37 ps. The
-# bound is forward_s's arrival at the call, so it moves with the stage. -probe keeps the paths through
-# the pin timed on to the counters behind it.
+# A stage calls respin_bound_same_source once its parasitics are in place. B1's gate takes forward_s and
+# the compare that flow/respin_same_source.tcl names, so the compare may reach its buffer no later than the
+# latest arrival at forward_s that keeps the reserve: forward_s's arrival plus its slack under the
+# constraints above. REL14's placement, which had no such bound, left the compare 190 ps behind forward_s
+# at SS, and B1 on that A0 missed setup by 37 ps. The bound is read at the call, so a stage calls it again
+# after a repair that moved forward_s. -probe keeps the paths through the pin timed on to the counters.
 source flow/respin_same_source.tcl
 proc respin_bound_same_source {} {
   lassign [respin_same_source_pins] same forward
-  set bound [respin_arrival $forward]
+  # The arrival query updates the timing, which frees any path found before it, so it comes first.
+  set forward_ps [respin_arrival $forward]
+  set paths [find_timing_paths -path_delay max -through [get_nets -hierarchical *forward_s]]
+  if {![llength $paths]} { error "no timed path through forward_s" }
+  set slack_ps [get_property [lindex $paths 0] slack]
+  set bound [expr {$forward_ps + $slack_ps}]
   set_max_delay -probe $bound -to $same
-  puts [format "respin reserve: same-source compare at %s %.1f ps, bound to forward_s's %.1f ps" \
-    [get_full_name $same] [respin_arrival $same] $bound]
+  puts [format "respin reserve: same-source compare at %s %.1f ps, bound to %.1f ps (forward_s %.1f ps, slack %.1f ps)" \
+    [get_full_name $same] [respin_arrival $same] $bound $forward_ps $slack_ps]
 }
