@@ -385,12 +385,14 @@ if {$mode eq "func"} {
   # L5's route stood 4.3% under the slew limit in sign-off, where a 5% margin here buffered a net.
   repair_design -slew_margin 2 -cap_margin 5
   # -skip_pin_swap: the resizer's pin swap does not honour dont_touch on the respin nets (flow/detail_place.tcl).
-  repair_timing -setup -skip_pin_swap -setup_margin 5 -repair_tns 100 -verbose
+  # -skip_gate_cloning: nor does its gate cloning. In REL15 the second repair below cloned a gate on the
+  # forward_s path and stopped the stage with ODB-0373 (connect to dont_touch net u_scoreboard.forward_s).
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 5 -repair_tns 100 -verbose
   swap_for_hold [expr {$hold_margin + 1.5}]
   if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
     puts "Hold repair stopped: $message"
   }
-  repair_timing -setup -skip_pin_swap -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 5 -repair_tns 100 -verbose
 }
 set_dont_use $dont_use_cells
 slack_summary "Repaired, $mode"
