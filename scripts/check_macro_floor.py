@@ -62,15 +62,19 @@ with open(table_path, newline="") as file:
 if len(macros) != MACROS:
     fail(f"{table_path} has {len(macros)} {MASTER} rows, expected {MACROS}")
 
-# The table may give Liberty's power alone or with the addition, and the macro figure tells which.
+# The table may give Liberty's power alone or with the addition, and the macro figure, which holds the
+# addition, tells which: where the figure equals the table's sum, the table holds it too; where it equals
+# that sum with the addition, the table does not. Until REL15 the two branches were the wrong way round,
+# which no run had shown while the addition was 0, and REL15's B1 read its second header macro at
+# 1.995 mW, without the addition.
 liberty_sum = sum(macros.values())
 with_addition = liberty_sum + MACROS * addition
 if abs(figures["macro_power_mw"] - liberty_sum) <= 0.01 * figures["macro_power_mw"]:
-    counted = "without"
-    taken = {name: value + addition for name, value in macros.items()}
-elif abs(figures["macro_power_mw"] - with_addition) <= 0.01 * figures["macro_power_mw"]:
     counted = "with"
     taken = dict(macros)
+elif abs(figures["macro_power_mw"] - with_addition) <= 0.01 * figures["macro_power_mw"]:
+    counted = "without"
+    taken = {name: value + addition for name, value in macros.items()}
 else:
     fail(f"macro_power_mw {figures['macro_power_mw']:.3f} matches neither the table's sum {liberty_sum:.3f} nor "
          f"that sum with {MACROS} x {addition} mW")

@@ -74,7 +74,8 @@ foreach name {hold_s forward_s} {
 # times that path itself.
 source flow/respin_same_source.tcl
 lassign [respin_same_source_pins] same forward
-if {[llength [find_timing_paths -path_delay max -through $same -through [get_nets -hierarchical *hold_s]]]} {
+# The net is asked rather than the pin, because B1's gate taps the net beside the buffer.
+if {[llength [find_timing_paths -path_delay max -through [get_nets -of_objects $same] -through [get_nets -hierarchical *hold_s]]]} {
   puts "ok    same_source: the compare reaches hold_s in this netlist, so the hold_s line times it"
 } elseif {![dict exists $slack forward_s]} {
   puts "FAIL  same_source: no slack through forward_s to compare with"
