@@ -492,8 +492,10 @@ Release 1.2
 Release 1.1's power was read by part for the first time, and five cases came
 out of it. The reference is REL13's sign-off of release 1.1
 (``runs/power_rel13.rst``), and REL14 (``runs/release_1_2.rst``) is the
-first build with the fixes. Release 1.2 is not made yet, because B1 on
-REL14's A0 failed setup (K5).
+first build with the fixes. B1 on REL14's A0 failed setup (K5); REL15 is
+the build with K5's fix, in which both revisions passed sign-off, but A0 keeps
+146.6 ps of the 150 ps reserve (K8) and one ECO route took two tries, so
+release 1.2 is not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -559,10 +561,45 @@ REL14's A0 failed setup (K5).
        in A0, but nothing bounds ``same_source_s``, whose A0 loads are only
        the ``u_axi_regs`` counters.
      - major
-     - Open. A0's flow must hold the arrival at ``same_source_s`` close to
-       that of ``forward_s`` (REL14's A0: 1,150 against 960 ps at SS, while
-       every path through it kept 151.4 ps, so a 150 ps reserve through it
-       would not catch this), and ``scripts/check_reserve.tcl`` must read it.
-     - ``scripts/check_reserve.tcl`` on B1 (``check-b1-reserve``), B1's
-       sign-off
-     - REL14 B1: -37.4 ps at SS (REL12 +15.7 ps), SIGNOFF FAIL on slack only
+     - Fixed in the flow (``85b55e3``, ``0ee62e8``). The placement, tree and
+       global-route repairs bound the compare's arrival at the input of
+       ``same_source_s``'s buffer by ``forward_s``'s arrival plus its slack
+       under the flow's reserve (``flow/respin_same_source.tcl``), since a
+       150 ps reserve through ``same_source_s`` would not have caught REL14's
+       case (compare 190 ps behind ``forward_s``, every path through it
+       151.4 ps). ``scripts/check_reserve.tcl`` reads ``forward_s``'s slack
+       less the compare's lateness against the reserve; its negative target
+       sees it fail on the stitched database.
+     - ``scripts/check_reserve.tcl`` on A0 and B1 (``check-reserve``,
+       ``check-reserve-final``, ``check-b1-reserve``), B1's sign-off
+     - REL14 B1: -37.4 ps at SS, SIGNOFF FAIL; REL15: compare 6.6 ps behind
+       ``forward_s`` on A0, B1 +98.4 ps through ``hold_s``, SIGNOFF PASS
+   * - K6
+     - The resizer's gate cloning, like its pin swap, does not honour
+       dont_touch: REL15's ECO setup repair cloned a gate onto
+       ``u_scoreboard.forward_s`` and stopped with ODB-0373.
+     - major
+     - ``-skip_gate_cloning`` on the ECO's setup repairs (``516f2b6``). The
+       placement, tree and global-route repairs still clone; none of them has
+       met the case so far.
+     - the ECO stage itself, which stops on the error
+     - REL15 (stopped, then ran on from its stamps)
+   * - K7
+     - ``scripts/check_macro_floor.py`` took the sign-off's instance table to
+       hold the ``[power]`` macro addition where it does not, and failed B1's
+       second header macro at 1.995 mW, which the sign-off takes at 2.045 mW.
+     - minor
+     - The two cases swapped; the check passes on REL15's A0 and B1 folders,
+       and its negative target still fails with a macro at 1.5 mW.
+     - ``make check-macro-floor``, ``check-macro-floor-negative``
+     - REL15 (failed in the make, passes after the fix by hand)
+   * - K8
+     - With the same-source bound, A0 keeps 146.6 ps through ``hold_s`` and
+       148.3 ps through ``forward_s`` (REL14 155.4 and 180.6 ps); the routed
+       database before the ECO had 104.7 and 135.1 ps.
+     - major
+     - Open. Not traced further; the compare's repair enlarged
+       ``u_scoreboard`` by 102 cells on the hit nets that ``forward_s``
+       shares, which is one likely cause. B1 on this A0 kept 98.4 ps.
+     - ``check-reserve-final``
+     - REL15: check-reserve-final FAIL

@@ -1,5 +1,5 @@
-Release 1.2: power, runs W1 and REL14
-=====================================
+Release 1.2: power, runs W1, REL14 and REL15
+============================================
 
 Release 1.2 cuts the block's power at its largest cause and keeps every bar
 of release 1.1. Release 1.1 (REL13) took 65.96 mW at TT on the workload, and
@@ -364,3 +364,162 @@ report, ``make check-macro-floor`` and their negatives ran after A0's
 sign-off in the make, and the power report and the floor check after B1's.
 ``make power-corners`` came after ``d91b966`` and was run by hand on REL14's
 A0 folder. The 0.05 mW addition for B1 and the fix of K5 have not been run.
+
+REL15: the same-source bound
+----------------------------
+
+Since ``85b55e3`` and ``0ee62e8`` the placement, tree and global-route
+repairs bound the same-source compare (review row K5): it may reach the input
+of ``same_source_s``'s buffer, where ``flow/b1_eco.tcl`` takes it, no later
+than the latest arrival at ``forward_s`` that keeps the reserve, that is
+``forward_s``'s arrival plus its slack under the flow's constraints, read in
+the stage (``flow/respin_same_source.tcl``, ``flow/respin_reserve.tcl``; a
+flow-only ``set_max_delay -probe``, which keeps the paths through the pin timed
+on to the counters). ``scripts/check_reserve.tcl`` reads ``forward_s``'s
+slack less the compare's lateness behind it against the 150 ps, and its
+negative target sees it fail on the stitched database (compare 131.9 ps
+behind ``forward_s``, -75.4 ps left). The first form, ``85b55e3``, bound the
+compare by ``forward_s``'s arrival alone; the repair then moved
+``forward_s``, and a CI trial read the placed compare 49.6 ps behind it (115.1
+ps left), so CI failed. ``0ee62e8`` bounds it by the required time instead,
+and the placement brought the compare 24 ps ahead of ``forward_s`` (166.6 ps
+left at placement, CI passed).
+
+REL15 is ``make signoff THREADS=12`` in a fresh clone of ``0ee62e8`` on an
+empty build folder under ``/var/cache``, started at 23:49:10 UTC, with the
+lock folder reachable from the clone. Its course, in UTC on 2026-12-23 and 24:
+
+* 23:49 to 01:56: synthesis to the routed database and the first ECO
+  round's ``swap`` and ``shift`` stages.
+* The ``func`` stage of the first ECO round stopped with ODB-0373: its
+  second setup repair cloned a gate and tried to connect it to the dont_touch
+  net ``u_scoreboard.forward_s``. The flow already kept the resizer's pin
+  swap off for the same reason; the gate cloning was not. The make went on to
+  the sign-offs, which failed for want of a database, at 02:07:53.
+* ``516f2b6`` adds ``-skip_gate_cloning`` to the ECO's setup repairs, and the
+  clone was brought to it. The make, started again at 02:20:50 on the same
+  build folder, reran the ECO stages from their stamps (every stage before
+  them kept its stamp) and ran to the end without another stop.
+
+No other file of the clone was edited. So REL15 is one build folder made from
+empty, in one clone that ran on from its stamps after one flow fix that
+changes only the ECO stage, as REL12 did for release 1.1.
+
+What the bound did
+~~~~~~~~~~~~~~~~~~
+
+Each repair printed the bound it set (SS, the flow's own timing):
+
+=================  ==============  ======================  ============================
+stage              compare (ps)    ``forward_s`` (ps)      bound (ps)
+=================  ==============  ======================  ============================
+placement          767.8           636.3, slack -100.3     536.0
+tree               1,043.9         1,049.9, slack -165.2   884.7
+global route       1,012.8         1,034.5, slack -64.7    969.9
+=================  ==============  ======================  ============================
+
+The bound is read before each repair, from the slack it finds then, so it
+was tighter than needed; the tree and global-route repairs each left the
+compare's end short of it (-94.1 and -37.3 ps) without any other endpoint
+failing for it. ``scripts/check_reserve.tcl`` then read:
+
+=====================  ==================  ==================  ====================================
+database               ``hold_s`` (ps)     ``forward_s`` (ps)  compare behind ``forward_s``, left
+=====================  ==================  ==================  ====================================
+placed (``3_place``)   164.4               166.6               24.1 ps ahead, 166.6 ps
+routed, before ECO     104.7               135.1               6.6 ps ahead, 135.1 ps
+final A0               146.6               148.3               6.6 ps behind, 141.7 ps
+final B1 (reserve 0)   98.4                118.6               the compare feeds ``hold_s``
+=====================  ==================  ==================  ====================================
+
+The compare now arrives with ``forward_s`` (REL14's final A0: 190 ps behind
+at its buffer's output), and B1 keeps 98.4 ps of setup slack through
+``hold_s`` (REL14 -37.4 ps, REL12 +15.7 ps): B1's gate cost 48 ps of A0's
+146.6. B1's sign-off passed, with ``--record`` and with ``--release``
+(below).
+
+A0 misses the 150 ps reserve by 3.4 ps through ``hold_s`` (REL14 155.4 ps),
+and ``check-reserve-final`` failed in the make. The routed database had
+104.7 ps; the ECO's setup repair brought the flow's own timing to +1.2 ps
+against the reserve with its 5 ps margin, and the extraction after the ECO
+route read 146.6. The cause of the lower reserve at the route was not traced
+further. The compare's repair enlarged ``u_scoreboard`` (4,838 to 4,940
+cells), and its gates load the same hit nets as ``forward_s``'s, which is one
+likely cause. The B1 line in the table above came from
+``scripts/check_reserve.tcl`` as it stands after the run: in the make, the
+check asked whether paths from the buffer's pin reach ``hold_s``, which they
+do not, since B1's gate taps the net beside the buffer, and it read the
+estimate instead (20.0 ps behind, 98.6 ps left, pass). It now asks the net.
+
+A0
+~~
+
+A0's sign-off with ``--record`` passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS waxwing: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +4.2 ps at SS (REL14 +8.9), hold +4.5 ps at FF in both modes, clock-pin
+slew 48.7 ps at TT (43.8), ``clk`` port skew 37.1 ps at SS (35.5), 59,907
+cells (59,834), 10,747 um2 (10,734), static IR drop 0.78% and 0.94%, 2,358
+hold buffers (2,384; 1,381 from the tree stage, 949 from global route, 28
+from the ECO), macro clock pins 72.9 to 81.0 ps ahead of the ``clk`` register
+mean at FF. The first ECO round's route stopped once with DRT-1231 on the
+``SE`` pin of ``u_egress.u_east_buffer.gen_buffer[1].transfer[134]`` and routed
+on its second try (801 and 858 s); the second round's route ran in one try
+(823 s). Release 1.1's bar of one try for each ECO route is missed in this
+run.
+
+Power 40.58 mW at TT on the workload (an estimate; REL14 40.51, release 1.1
+65.96), ``runs/power_rel15.rst``: macros 22.03 mW, everything else 18.55 mW
+(REL14 18.48, release 1.1 18.539), internal 32.05, switching 7.07, leakage
+1.46 mW; clock 5.70, sequential 6.60, combinational 6.25 mW. Everything but
+the macros is 0.013 mW (0.07%) above release 1.1's, where no rise was asked:
+``u_scoreboard`` takes 1.256 mW against REL14's 1.184, the cost of the
+compare's repair. By corner (``make power-corners``): func 38.46, 40.58 and
+46.46 mW at SS, TT and FF; shift (estimate) 16.06, 16.77 and 19.81 mW.
+Every macro takes 2.087 mW or more (``make check-macro-floor`` passed).
+
+B1
+~~
+
+``signoff-b1`` used 1 and 14 of the 30 spare cells (the own-source forward
+in one ``AO22`` of ``spare_2_5``), routed in one try (924 s), and B1's
+sign-off with ``--record`` passed, the frozen check with 0 cells added,
+removed, resized or moved:
+
+.. code-block:: text
+
+   SIGNOFF PASS waxwing_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +5.0 ps, hold +4.5 ps, the same cells and area as A0, IR drop 0.77%
+and 0.93%. Power 40.16 mW with the 0.05 mW addition a macro (39.66 mW
+without), 1.03% below A0's 40.58 mW, where 1% was asked; everything but the
+macros is 18.53 mW. The miss is B1's function, as in REL14: it reads the
+data macros less often on the same workload.
+
+``make check-macro-floor`` failed on B1's folder in the make: it read the
+second header macro at 1.995 mW. The sign-off's ``macro_power_mw`` holds the
+addition and its instance table does not, and ``scripts/check_macro_floor.py``
+had the two cases the wrong way round, which REL14 could not show with no
+addition in A0's configuration. Corrected after the run, the check passes on
+REL15's B1 folder (2.045 mW and more) and on A0's (2.087 mW and more), and its
+negative target still fails on B1's folder with the macro at 1.5 mW.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff-release`` then ran both sign-offs with ``--release`` (6 threads
+each), and both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS waxwing: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS waxwing_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The make ended at 04:52:14 UTC with a failing status, from two of our own
+checks: ``check-reserve-final`` (K8) and ``check-macro-floor`` on B1 (K7,
+corrected after the run). From the first start at 23:49:10 it took 5 h 3 min,
+of which 13 min lay between the ECO stop (02:07:53) and the second start.
+

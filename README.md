@@ -17,34 +17,48 @@ A0 with two changes made from spare cells in routing and via layers alone.
 Release 1.2 cuts the block's power. Each register-file port is now clocked
 only in cycles in which it reads or writes (`rtl/waxwing_sram.v`, commit
 `d91b966`), since the fake register file's Liberty charges every clock edge as
-an access. REL14 (`runs/release_1_2.rst`), one `make signoff THREADS=12` from
-a clean checkout of `d91b966` on an empty build folder, signed off A0 with
-`--record` and with `--release` at 40.51 mW against release 1.1's 65.96 mW (an
-estimate, on the typical-only macro views), with every other A0 bar of release
-1.1 held. B1
-failed setup by 37.4 ps at SS through the same-source compare, which the
-respin reserve does not cover (review row K5), so release 1.2 stays open until
-A0's flow bounds that path and both revisions are built again. The power of
-each run is split by kind, unit, macro and clock gate in `runs/power_rel13.rst`
-and `runs/power_rel14.rst` (`make power-report`), and by mode and corner in the
-integration notes (`make power-corners`).
+an access. REL14 (`runs/release_1_2.rst`) signed off A0 at 40.51 mW against
+release 1.1's 65.96 mW (an estimate, on the typical-only macro views), but B1
+failed setup by 37.4 ps through the same-source compare, which the respin
+reserve did not cover (review row K5). Since `0ee62e8` the flow bounds that
+compare by the latest arrival at `forward_s` that keeps the reserve.
 
-| Item | Release 1.1 A0 (REL13) | REL14 A0 | REL14 B1 |
-|---|---|---|---|
-| Power at TT, workload (estimate; target at most 49.5 mW) | 65.96 mW | 40.51 mW | 39.59 mW (B1 within 1% of A0: missed, -2.3%) |
-| Register files | 47.42 mW | 22.03 mW | 21.13 mW |
-| All but the register files (at most 18.54 mW) | 18.54 mW | 18.48 mW | 18.46 mW |
-| Internal, switching, leakage | 57.34, 7.17, 1.46 mW | 32.01, 7.04, 1.46 mW | 31.12, 7.01, 1.46 mW |
-| Smallest register file (at least 2 mW) | 4.72 mW | 2.09 mW | 1.995 mW (B1 now adds 0.05 mW) |
-| Setup, func at SS | +10.8 ps | +8.9 ps | -37.4 ps (failed) |
-| Hold at FF, both modes (release target +3) | +4.5 ps | +4.5 ps | +4.5 ps |
-| `clk` port skew at SS (limit 58.8) | 44.8 ps | 35.5 ps | 35.5 ps |
-| Clock-pin slew at TT (release target 57) | 46.6 ps | 43.8 ps | 43.8 ps |
-| Hold buffers | 2,934 | 2,384 | the same |
-| Cells, cell area | 60,204, 10,766 um2 | 59,834, 10,734 um2 | the same, 1 and 14 spare cells used |
-| Static IR drop, VDD and VSS | 1.59%, 1.92% | 0.78%, 0.94% | 0.75%, 0.91% |
-| Respin reserve through `hold_s` (at least 150 ps on A0) | 157.6 ps | 155.4 ps | -37.4 ps (B1 spends it) |
-| ECO routes | one try each | one try each | one try |
+REL15, `make signoff THREADS=12` in a clean checkout of `0ee62e8` on an empty
+build folder under `/var/cache`, which ran on from its stage stamps after one
+fix of the ECO stage (`516f2b6`, review row K6), signed off both revisions
+with `--record`: A0 at 40.58 mW, B1 with +98.4 ps through `hold_s`.
+Both then passed with `--release` in the same make (A0 29 checks, the lock
+and the record among them; B1 30).
+Release 1.2 is still not made: A0 keeps 146.6 ps of the 150 ps reserve through
+`hold_s` (K8), the first ECO route took two tries, everything but the register
+files is 0.013 mW above release 1.1's, and B1 is 1.03% below A0, where 1% was
+asked. `make views`, `make check-view-sdc` and `make b1-mask-diff` on REL15 follow
+the make and are not recorded here yet. The power of each run is split by kind,
+unit, macro and clock gate in `runs/power_rel13.rst`, `runs/power_rel14.rst`
+and `runs/power_rel15.rst` (`make power-report`), and by mode and corner in
+the integration notes (`make power-corners`, REL14's figures; REL15's are in
+`runs/release_1_2.rst`).
+
+| Item | Release 1.1 A0 (REL13) | REL14 A0 | REL14 B1 | REL15 A0 | REL15 B1 |
+|---|---|---|---|---|---|
+| Sign-off with `--record` | PASS | PASS | FAIL (setup) | PASS | PASS |
+| Sign-off with `--release` | PASS | PASS | FAIL (setup) | PASS | PASS |
+| Power at TT, workload (estimate; target at most 49.5 mW) | 65.96 mW | 40.51 mW | 39.59 mW | 40.58 mW | 40.16 mW with the 0.05 mW addition a register file, 39.66 without (B1 within 1% of A0: missed, -1.03%) |
+| Register files | 47.42 mW | 22.03 mW | 21.13 mW | 22.03 mW | 21.63 mW with the addition |
+| All but the register files (at most 18.539 mW) | 18.539 mW | 18.48 mW | 18.46 mW | 18.552 mW (missed by 0.013) | 18.53 mW |
+| Internal, switching, leakage | 57.34, 7.17, 1.46 mW | 32.01, 7.04, 1.46 mW | 31.12, 7.01, 1.46 mW | 32.05, 7.07, 1.46 mW | 31.16, 7.04, 1.47 mW |
+| Smallest register file (at least 2 mW) | 4.72 mW | 2.09 mW | 1.995 mW | 2.09 mW | 2.045 mW with the addition |
+| Setup, func at SS | +10.8 ps | +8.9 ps | -37.4 ps | +4.2 ps | +5.0 ps |
+| Hold at FF, both modes (release target +3) | +4.5 ps | +4.5 ps | +4.5 ps | +4.5 ps | +4.5 ps |
+| `clk` port skew at SS (limit 58.8) | 44.8 ps | 35.5 ps | 35.5 ps | 37.1 ps | 37.1 ps |
+| Clock-pin slew at TT (release target 57) | 46.6 ps | 43.8 ps | 43.8 ps | 48.7 ps | 48.7 ps |
+| Hold buffers | 2,934 | 2,384 | the same | 2,358 | the same |
+| Cells, cell area | 60,204, 10,766 um2 | 59,834, 10,734 um2 | the same | 59,907, 10,747 um2 | the same, 1 and 14 spare cells used |
+| Static IR drop, VDD and VSS | 1.59%, 1.92% | 0.78%, 0.94% | 0.75%, 0.91% | 0.78%, 0.94% | 0.77%, 0.93% |
+| Respin reserve through `hold_s` (at least 150 ps on A0) | 157.6 ps | 155.4 ps | -37.4 ps | 146.6 ps (missed) | 98.4 ps left |
+| Same-source compare against `forward_s` at SS | not read | 190 ps behind (at the buffer's output) | | 6.6 ps behind | |
+| ECO routes | one try each | one try each | one try | first round two tries (DRT-1231), second one | one try |
+| Masks changed by B1 | | | | | not yet read |
 
 ## Release 1.1
 
@@ -207,17 +221,26 @@ Closed:
   power and IR figures (`make check-macro-floor`), the power report by kind,
   unit, macro and gate and the power by mode and corner, each with a
   negative target.
+- The same-source compare that B1 gates `forward_s` with is bound in A0's
+  repairs and read by `scripts/check_reserve.tcl` (review row K5): in REL15
+  it arrives 6.6 ps after `forward_s` (REL14 190 ps) and B1 keeps 98.4 ps
+  through `hold_s` (REL14 -37.4 ps); both revisions of REL15 signed off with
+  `--record`.
 
 Open:
 
-- Release 1.2 is not made. B1 on REL14's A0 missed setup by 37.4 ps at SS
-  through the same-source compare, which the respin reserve covers only
-  through `hold_s` and `forward_s` (B1E showed it first). A0's flow must bound
-  `same_source_s` too, and both revisions must be built and signed off again
-  in one release run, with the views.
-- B1's power is 2.3% below A0's, outside the 1% asked, because B1 forwards
+- Release 1.2 is not made. In REL15, A0 keeps 146.6 ps through `hold_s`
+  against the 150 ps reserve (review row K8; 104.7 ps before the ECO), and
+  the first ECO route took two tries (DRT-1231 on a scan-enable pin). A new
+  release run is needed once A0 keeps the reserve, with the views of that
+  run.
+- B1's power is 1.03% below A0's in REL15 (with the 0.05 mW addition a
+  register file; 2.3% without), outside the 1% asked, because B1 forwards
   only from the own source and so reads the data register files less often
-  on the same workload. Everything but the register files is within 0.1%.
+  on the same workload. Everything but the register files is within 0.2%.
+- Everything but the register files takes 18.552 mW in REL15's A0, 0.013 mW
+  above release 1.1's 18.539 mW: the same-source compare's repair added
+  0.07 mW in `u_scoreboard`.
 - Release 1.2 made no cut in the registers, the clock tree (5.24 mW), the hold
   buffers or the long wires; `runs/release_1_2.rst` gives the reasons.
 - The hold buffers on the west inputs (803 in REL14, 1,193 in REL13) stay:
