@@ -523,3 +523,50 @@ checks: ``check-reserve-final`` (K8) and ``check-macro-floor`` on B1 (K7,
 corrected after the run). From the first start at 23:49:10 it took 5 h 3 min,
 of which 13 min lay between the ECO stop (02:07:53) and the second start.
 
+Views, view SDCs and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, after the make: ``make views THREADS=12`` wrote every
+view of both revisions (04:52 to 05:04 UTC; GDS 102 MB, SPEF 118 MB, LEF
+1.2 MB, netlist 17 MB, Liberty 1.8 MB a corner, one corner a session). The
+clock crossing was met in every view at SS, TT and FF with the ``axi_clk``
+pin 20 ps ahead of, level with and behind ``clk``; the worst of the 36 checks
+of each revision is hold from ``axi_clk`` to ``clk`` at FF with the pin 20 ps
+ahead, +7.3 ps in both. ``make check-view-sdc`` read the six view SDCs of
+each revision alone with the view netlist and passed, and
+``check-view-sdc-negative`` passed for both. ``make b1-mask-diff`` compared
+A0's and B1's GDS layer by layer: B1 changes 13 masks, M1 to M7 and V1 to
+V6, and none from M8 up, as in release 1.1; ``b1-mask-diff-negative``
+passed. The script's whole course ended at 05:07:17 UTC.
+
+=====  ==========  =========  =========  =======  =======  =========
+Layer  Name        A0 shapes  B1 shapes  Only A0  Only B1  XOR (um2)
+=====  ==========  =========  =========  =======  =======  =========
+19/0   M1          1352278    1352293    78       93       0.0071
+20/0   M2          983144     983460     395      708      1.5593
+21/0   V1          2190340    2190355    78       93       0.0554
+25/0   V2          421034     421237     148      351      0.1617
+30/0   M3          826314     826743     322      751      5.2371
+35/0   V3          139363     139443     41       121      0.0700
+40/0   M4          263966     264148     72       254      2.9202
+45/0   V4          59487      59524      3        40       0.0248
+50/0   M5          81662      81718      9        65       2.1681
+55/0   V5          12372      12372      2        2        0.0031
+60/0   M6          20607      20604      6        3        0.0781
+65/0   V6          5687       5685       2        0        0.0020
+70/0   M7          4398       4395       3        0        2.1603
+=====  ==========  =========  =========  =======  =======  =========
+
+What REL15 leaves open
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A0's reserve: 146.6 ps through ``hold_s`` against 150 (K8).
+* The first ECO route took two tries (DRT-1231 on a flop's ``SE`` pin), so
+  release 1.1's bar of one try a route is not held in this run.
+* Everything but the register files is 0.013 mW above release 1.1's.
+* B1 is 1.03% below A0 with the addition, where 1% was asked (B1's
+  function).
+* ``check-macro-floor`` on B1 and ``check_reserve.tcl``'s B1 reading were
+  corrected after the run and rerun by hand on its folders, not in a make.
+* The specification's Memories, Clocks and Power sections and the
+  integration notes keep REL14's figures, since release 1.2 is not made.

@@ -32,8 +32,12 @@ and the record among them; B1 30).
 Release 1.2 is still not made: A0 keeps 146.6 ps of the 150 ps reserve through
 `hold_s` (K8), the first ECO route took two tries, everything but the register
 files is 0.013 mW above release 1.1's, and B1 is 1.03% below A0, where 1% was
-asked. `make views`, `make check-view-sdc` and `make b1-mask-diff` on REL15 follow
-the make and are not recorded here yet. The power of each run is split by kind,
+asked. `make views THREADS=12` then wrote every view of both revisions in 12 minutes,
+with the crossing met at SS, TT and FF with the `axi_clk` pin 20 ps either
+way (worst +7.3 ps, hold at FF), `make check-view-sdc` read every view SDC of
+both alone, and `make b1-mask-diff` found 13 masks changed, M1 to M7 and V1
+to V6, as in release 1.1; each of those checks' negative targets failed as
+it must. The power of each run is split by kind,
 unit, macro and clock gate in `runs/power_rel13.rst`, `runs/power_rel14.rst`
 and `runs/power_rel15.rst` (`make power-report`), and by mode and corner in
 the integration notes (`make power-corners`, REL14's figures; REL15's are in
@@ -58,7 +62,8 @@ the integration notes (`make power-corners`, REL14's figures; REL15's are in
 | Respin reserve through `hold_s` (at least 150 ps on A0) | 157.6 ps | 155.4 ps | -37.4 ps | 146.6 ps (missed) | 98.4 ps left |
 | Same-source compare against `forward_s` at SS | not read | 190 ps behind (at the buffer's output) | | 6.6 ps behind | |
 | ECO routes | one try each | one try each | one try | first round two tries (DRT-1231), second one | one try |
-| Masks changed by B1 | | | | | not yet read |
+| Crossing in the views, SS, TT and FF, pins 20 ps apart | met, worst +6.1 ps | not run | not run | met, worst +7.3 ps | met, worst +7.3 ps |
+| Masks changed by B1 | | | | | M1 to M7, V1 to V6 (13 masks) |
 
 ## Release 1.1
 
