@@ -54,7 +54,7 @@ REL14 is one ``make signoff THREADS=12`` in a fresh clone of ``d91b966`` on
 an empty build folder under ``/var/cache``, started at 17:55:31 UTC. No file
 of the clone was edited during the run. The clone lay where the sign-off's
 lock folder could not be reached, so A0's ``--record`` sign-off reported the
-lock as not applicable (``there is no ../shared/lock``). A link to the lock
+lock as not applicable, for want of the lock folder. A link to the lock
 folder was made beside the clone before B1's sign-off, and ``signoff lock``
 in the clone then passed. Nothing else of the machine changed during the run.
 
