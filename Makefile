@@ -2,6 +2,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/waxwing
+# Recipes run in bash with pipefail, so that a check piped into grep ends with the check's status.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 THREADS ?= 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
@@ -16,7 +19,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl flow/respin_same_source.tcl constraints/func.sdc
 
-.PHONY: all signoff-a0 signoff-b1 signoff-release pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci model bench clean FORCE
+.PHONY: all signoff-a0 signoff-b1 signoff-release pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci check-respin-nets check-respin-nets-negative model bench clean FORCE
 
 all: gds
 
@@ -52,7 +55,8 @@ $(BUILD)/synth/1_synth.v: $(BUILD)/stamps/synth.sha
 	$(ORFS) synth > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(BUILD)/logs/stage_times.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	DATABASE=$(ORFS_RESULTS)/1_synth.odb $(OPENROAD) scripts/check_respin_nets.tcl | tee $(BUILD)/synth/respin_nets.txt | grep -E '^(ok|FAIL|note|respin)' || true
+	DATABASE=$(ORFS_RESULTS)/1_synth.odb $(OPENROAD) scripts/check_respin_nets.tcl | tee $(BUILD)/synth/respin_nets.txt | \
+	  grep -E '^(ok|FAIL|note|respin)' || { rm -f $@; exit 1; }
 
 endif
 
@@ -330,13 +334,34 @@ check-reserve-negative: $(BUILD)/3_3_scan_chains.odb
 
 check-ci: $(BUILD)/3_place.odb
 	scripts/check_ci.sh $(BUILD)/3_place.odb $(BUILD)/checks
-	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_respin_nets.tcl | grep -E '^(ok|FAIL|note|respin)'
+	$(MAKE) --no-print-directory check-respin-nets
+
+# One driver and some loads on each net kept for B1; RESPIN_DB picks the database.
+RESPIN_DB ?= $(BUILD)/3_place.odb
+check-respin-nets: $(RESPIN_DB)
+	DATABASE=$(RESPIN_DB) $(OPENROAD) scripts/check_respin_nets.tcl | grep -E '^(ok|FAIL|note|respin)'
+
+# The same recipe must reject a copy of the placed database with a second driver on fence_in_s.
+check-respin-nets-negative: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/checks
+	@DATABASE=$< OUTPUT=$(BUILD)/checks/respin_broken.odb $(OPENROAD) tests/gate/break_respin_net.tcl \
+	  > $(BUILD)/checks/break_respin_net.log 2>&1 || { tail -5 $(BUILD)/checks/break_respin_net.log; exit 1; }
+	@grep '^second driver' $(BUILD)/checks/break_respin_net.log
+	@if $(MAKE) --no-print-directory check-respin-nets RESPIN_DB=$(BUILD)/checks/respin_broken.odb \
+	  > $(BUILD)/checks/check_respin_nets_broken.log 2>&1; then \
+	  cat $(BUILD)/checks/check_respin_nets_broken.log; \
+	  echo "FAIL  check-respin-nets passed a net with two drivers"; exit 1; fi
+	@grep -q '^FAIL .*fence_in_s: 2 driver' $(BUILD)/checks/check_respin_nets_broken.log || \
+	  { cat $(BUILD)/checks/check_respin_nets_broken.log; echo "FAIL  second driver on fence_in_s not reported"; exit 1; }
+	@echo "ok    check-respin-nets rejects the copy with two drivers on fence_in_s:"
+	@grep -E '^(FAIL|respin)' $(BUILD)/checks/check_respin_nets_broken.log
 
 flow-ci: place
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-negative || status=1; \
 	$(MAKE) --no-print-directory check-ci || status=1; \
+	$(MAKE) --no-print-directory check-respin-nets-negative || status=1; \
 	$(MAKE) --no-print-directory check-reserve || status=1; \
 	$(MAKE) --no-print-directory check-reserve-negative || status=1; \
 	signoff run signoff/waxwing.toml --early $(BUILD)/3_place.odb --out build/signoff/early || status=1; \

@@ -79,9 +79,9 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # South edge: scan
-# In this mode scan_enable is 0, so scan_in reaches no register through the scan muxes and scan_out only
-# shows the last flop of each chain, which nothing outside reads. The ports still get a budget, so that every
-# port is timed; 200 ps is what the south pins need for their own wiring, since the 1060 ps tester budget
+# In this mode scan_enable is 0, so scan_in reaches no register through the scan muxes, and scan_out reads 0,
+# because each chain's output is ANDed with scan_mode. The ports still get a budget, so that every port has
+# one; 200 ps is what the south pins need for their own wiring, since the 1060 ps tester budget
 # belongs to the shift mode.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]

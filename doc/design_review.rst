@@ -184,7 +184,8 @@ ended with SIGNOFF FAIL on one port register's clock at SS, listed in
        their consumers, and the forward and hold paths keep 150 ps of setup
        slack. The bit-7 flop is a spare on ``clk``.
      - ``scripts/check_respin_nets.tcl`` on each netlist and on the routed A0
-       database, ``scripts/check_reserve.tcl`` (150 ps through ``hold_s`` and
+       database (``check-respin-nets-negative``: a second driver on
+       ``fence_in_s``), ``scripts/check_reserve.tcl`` (150 ps through ``hold_s`` and
        ``forward_s``), routed A0 timing record, the B1 run
      - all seven nets single-driver on the L2 netlist and placement (in CI);
        reserve met on the routed L2 database (150.7 ps through ``hold_s``

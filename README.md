@@ -263,12 +263,13 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants in `signoff`, the B1 bench, then synthesis through placement with the floorplan, respin-net and reserve checks and `signoff run --early` |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants in `signoff`, the B1 bench, then synthesis through placement with the floorplan, respin-net and reserve checks, each with its negative, and `signoff run --early` |
 | `make bench` | lock, design and testbench only |
 | `make place` | synthesis, floorplan, scan, power grid, placement, spares |
 | `make model` | both protocol models and their counterexample variants |
 | `make check-scan`, `make check-xcheck` | our own scan shift simulation and four-state reset simulation, each with a `-negative` target that must fail |
 | `make check-reserve` | our own check of the 150 ps respin reserve, with a `-negative` target that must fail |
+| `make check-respin-nets` | our own check that each of the seven nets kept for B1 has one driver and some loads (`RESPIN_DB` picks the database), with a `-negative` target that must fail; synthesis stops on the same check |
 | `make route`, `make eco`, `make gds` | detailed route, the timing ECO on the routed database in two rounds (the second on the first one's own extraction, without clock edits), and the final database with its GDS; with `ECO=0` the final stage takes the route as it stands |
 | `make signoff` | A0 and B1 to GDS, every own check, both sign-offs with `--record`, then both with `--release` |
 | `make check-view-sdc`, `make b1-mask-diff` | the view SDCs read alone with the view netlist, and A0's GDS against B1's layer by layer, each with a `-negative` target that must fail |
