@@ -37,6 +37,7 @@ well as on release, so the logic behind it enters reset two or three cycles of
 its clock after the pin falls and leaves it two or three cycles after the pin
 rises. Every ready and valid output of a domain is 0 while that domain is in
 reset, so no port accepts or offers a transfer while the logic behind it is in
+reset. ``req_ready`` is 1 from the first ``clk`` cycle after the core leaves
 reset. A transfer accepted in the cycles between the pin falling and the logic
 entering reset is lost. A reset must stay low for at least four cycles of its
 own clock, with the clocks running.
@@ -230,16 +231,19 @@ Each request has exactly one outcome.
      - Consumed with no transfer. Sets ``RESERVED_OPCODE``. Never parked
        behind a fence, so it takes effect even while its source is fenced.
 
-A write is pending from its acceptance until the end of the cycle in which it
+A write is pending from its order point until the end of the cycle in which it
 is granted to egress, so a load that reaches its order point in the grant
-cycle is still forwarded from it. A write covers a load when every set bit of
+cycle is still forwarded from it. A load that holds in S is decided in the
+cycle in which it leaves S. A write covers a load when every set bit of
 the load's dword mask is set in the write's dword mask.
 
 Ordering
 ~~~~~~~~
 
-A request's order point is its pass through the scoreboard stage. Requests of a
-fenced source pass it late (see Fences), and are ordered then.
+A request's order point is its pass through the scoreboard stage. A request
+accepted at a ``clk`` edge passes its order point at the third edge after it,
+unless it holds or waits on the way. Requests of a fenced source pass it late
+(see Fences), and are ordered then.
 
 #. Writes to one destination leave on egress in the order in which they passed
    their order point, whatever their class.
@@ -260,8 +264,9 @@ robin runs over internal queue positions, which are assigned as blocks are
 allocated, not over destination numbers. When loads and writes both wait, a
 load is granted exactly when the previous grant was a write. The order among
 destinations is free for a checker, but no queue and no load waits for ever. While
-``egr_ready`` is 1, a request at the head of its queue (a destination queue, or
-the load queue) leaves within 4 x ``SCOREBOARD_ENTRIES`` + 8 cycles: at most one
+``egr_ready`` is 1, a request leaves within 4 x ``SCOREBOARD_ENTRIES`` + 8
+cycles of the later of its order point and the egress transfer of the request
+before it in its queue (a destination queue, or the load queue): at most one
 write of every other destination and one load for each write go first, and a
 forward can take every other read of the write buffer.
 
@@ -270,9 +275,9 @@ Fences
 
 Each source has a counter of unacknowledged writes. It rises when a write of
 that source passes its order point and falls by each acknowledged count. It
-clamps at 0 and then sets ``UNDERFLOW``. An acknowledgment is applied two
-cycles after its ``ack_valid``, against the writes that passed their order
-point before that cycle. An acknowledgment of more writes than that sets
+clamps at 0 and then sets ``UNDERFLOW``. An acknowledgment taken at a ``clk``
+edge is applied in the second cycle after that edge, against the writes that
+passed their order point before that cycle. An acknowledgment of more writes than that sets
 ``UNDERFLOW``, even if a write of the same source passes in the same cycle. A write whose source counter is at
 its maximum (1023) waits until the counter falls.
 
@@ -311,7 +316,10 @@ address and its data are accepted independently (``s_axi_awready`` and
 ``s_axi_wready`` are each 1 while nothing of that kind is held), and the write
 is applied when both are held. The response follows, and nothing new of that
 kind is accepted until the response has been taken. A register write takes
-effect on exactly one ``clk`` edge. ``SLVERR`` is returned only for accesses
+effect on exactly one ``clk`` edge: the third ``clk`` edge after the
+``axi_clk`` edge at which the later of its address and data is accepted, and a
+``WINDOW_COMMIT`` at the fourth, which is the edge at which ``s_axi_bvalid``
+rises. ``SLVERR`` is returned only for accesses
 that meet a core reset, and an ``SLVERR`` read returns data 0.
 
 The address is decoded on all 12 bits, so only the offsets listed below are
@@ -374,8 +382,8 @@ it, whatever the strobes.
    * - 0x054
      - ``WINDOW_COMMIT``
      - WO
-     - Writing n in [3:0] copies the whole shadow into window n at one
-       ``clk`` edge. Reads 0.
+     - Writing n in [3:0] (bits [31:4] are ignored) copies the whole shadow
+       into window n at one ``clk`` edge. Reads 0.
    * - 0x100 + 16n
      - ``WINDOW_n_VALUE_LO``
      - RO
@@ -412,7 +420,8 @@ core. An AXI4-Lite reset alone changes no register.
      - an acknowledgment lane with a non-zero count and a non-zero status
    * - 2
      - ``UNDERFLOW``
-     - an acknowledgment that would take a source counter below 0
+     - an acknowledgment that would take a source counter below 0, at the end
+       of the cycle after the acknowledgment is applied
    * - 7
      - ``FENCE_WHILE_FULL``
      - revision B1 only: a fence in the scoreboard stage while every scoreboard

@@ -355,8 +355,8 @@ Rules for the specification
 Writing the models needed these decisions. Each is a rule that the
 specification must state and the RTL must follow.
 
-#. A write is pending until the end of its grant cycle. A load in S in the
-   grant cycle of its youngest covering write is forwarded from it.
+#. A write is pending until the end of its grant cycle. A load that passes S
+   in the grant cycle of its youngest covering write is forwarded from it.
 #. A scoreboard entry is released in the grant cycle of its youngest write,
    through the entry-number array, unless this cycle's S update names the
    same entry. A queue that a grant empties in the cycle of an append holds

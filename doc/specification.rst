@@ -376,16 +376,16 @@ every run, and the protocol models check the rules themselves.
 #. A load forwards only from the youngest pending write of its block, and only
    when that write's dword mask covers the load's. In B1 the source tags must
    also be equal. A write is pending until the end of its grant cycle, so a
-   load in S in the grant cycle of its youngest covering write is forwarded
-   from it.
+   load that passes S in the grant cycle of its youngest covering write is
+   forwarded from it.
 #. A fence holds its own source, and no other, until that source's counter is
    zero. The counter rises when a write of that source passes S and falls by
    each acknowledged count, for every class, posted included. It clamps at zero
    and then sets ``UNDERFLOW``. An acknowledgment word reaches the counters two
    cycles after ``ack_valid``. Its count is applied against the counter as it
    was before this cycle's write, the result is clamped, and a write of the
-   same source passing S in that cycle then adds 1. ``UNDERFLOW`` can therefore
-   be set in a cycle that ends with the counter at 1. The limit of 1023 is
+   same source passing S in that cycle then adds 1. ``UNDERFLOW`` is therefore
+   set, one cycle later, even when that cycle ends with the counter at 1. The limit of 1023 is
    checked on the registered counter, so a write that holds at 1023 passes one
    cycle after the acknowledgment that lowers it.
 #. A slot returns to the free list at the end of the first cycle, no earlier
@@ -469,8 +469,9 @@ reset with the core, and the matcher's clock gates take ``scan_enable`` as
 their test enable like every other gate.
 
 Software writes a window through a shadow and a commit (registers in
-*Interface*). The commit is registered, so it applies the whole window at the
-``clk`` edge after its write strobe, still at exactly one edge. A request
+*Interface*). The commit is registered, so it applies the whole window one
+``clk`` edge after the edge at which other register writes take effect, still
+at exactly one edge. A request
 that sits between the two stages at that edge has the committed window's
 pre-hit bit set, so it is fully compared against the new version. A request that re-enters S from the hold queue gets an all-ones
 pre-hit vector. Every request is therefore matched against exactly one version
@@ -993,7 +994,8 @@ Everything after that flop is timed. In ``func``, ``scan_enable`` and
 timed there, against ``clk`` with an external delay of 200 ps, which is what
 the south pins need for their own wiring, so that every port has a budget.
 With ``scan_enable`` at 0, ``scan_in`` reaches no flop through the scan muxes,
-and ``scan_out`` shows the last flop of its chain, which nothing outside reads.
+and ``scan_out`` reads 0, because each chain's output is ANDed with
+``scan_mode``.
 In ``shift`` the tester's 1,060 ps applies to the scan ports and the
 functional ports alike (``constraints/shift.sdc``).
 
