@@ -11,6 +11,7 @@ if {$net eq ""} { error "no fence_in_s net with loads in $::env(DATABASE)" }
 # A cell of the net's own driver's kind
 set master [[[$net getFirstOutput] getInst] getMaster]
 set inst [odb::dbInst_create $block $master respin_negative_driver]
+# The net is dont_touch from global placement on, which a connection would refuse.
 $net setDoNotTouch 0
 [$inst findITerm Y] connect $net
 puts "second driver: respin_negative_driver/Y on [$net getName]"
