@@ -599,8 +599,11 @@ release 1.2 is not made yet.
        148.3 ps through ``forward_s`` (REL14 155.4 and 180.6 ps); the routed
        database before the ECO had 104.7 and 135.1 ps.
      - major
-     - Open. Not traced further; the compare's repair enlarged
-       ``u_scoreboard`` by 102 cells on the hit nets that ``forward_s``
-       shares, which is one likely cause. B1 on this A0 kept 98.4 ps.
+     - Open. REL16's ECO reports show the first round's setup repair
+       splitting a load on the ``hold_s`` path with a hold delay cell
+       (``HB1xp67``, 83.5 ps once routed), which the ECO releases from
+       dont_use for its hold repairs: the path fell from +1.2 ps to -45.5 ps
+       in the flow's timing once routed, and the second round resized the
+       cell and stopped at -4.0 ps. No fix tried yet. B1 on this A0 kept 98.4 ps.
      - ``check-reserve-final``
-     - REL15: check-reserve-final FAIL
+     - REL15, REL16: check-reserve-final FAIL (146.6 ps)

@@ -56,3 +56,5 @@ REL14 release 1.2 A0 (make signoff THREADS=12 from a clean checkout of d91b966 o
 REL14 release 1.2 B1 (same make; route in one try; SIGNOFF FAIL on setup only, with --record and with --release; -37.4 ps through the same-source compare),REL14-B1,sign-off,-0.037368,-0.302,0.004529,0,0,10734,59834,64.5
 REL15 release 1.2 A0 (make signoff THREADS=12 from a clean checkout of 0ee62e8 on an empty build folder; resumed from its stamps after 516f2b6 at the ECO; same-source bound; SIGNOFF PASS with --record; reserve 146.6 ps through hold_s; first ECO route in two tries; 40.58 mW),REL15,sign-off,0.004186,0.000,0.004543,0,0,10747,59907,
 REL15 release 1.2 B1 (same make; route in one try; 1 and 14 spare cells; SIGNOFF PASS with --record; 98.4 ps through hold_s; 40.16 mW with the 0.05 mW addition),REL15-B1,sign-off,0.005033,0.000,0.004549,0,0,10747,59907,
+REL16 release 1.2 A0 again (make signoff THREADS=12 from a clean checkout of 857c8c9 on an empty build folder; recipes with pipefail; equal to REL15: SIGNOFF PASS with --record; reserve 146.6 ps through hold_s; first ECO route in two tries; 40.58 mW),REL16,sign-off,0.004186,0.000,0.004543,0,0,10747,59907,
+REL16 release 1.2 B1 (same make; route in one try; 1 and 14 spare cells; SIGNOFF PASS with --record; 98.4 ps through hold_s; 40.16 mW with the 0.05 mW addition),REL16-B1,sign-off,0.005033,0.000,0.004549,0,0,10747,59907,

@@ -29,6 +29,12 @@ fix of the ECO stage (`516f2b6`, review row K6), signed off both revisions
 with `--record`: A0 at 40.58 mW, B1 with +98.4 ps through `hold_s`.
 Both then passed with `--release` in the same make (A0 29 checks, the lock
 and the record among them; B1 30).
+REL16 (`runs/rel16_repeat.rst`) ran the same make without a stop (4 h
+50 min) from a clean checkout of `857c8c9`, in which every recipe keeps its
+checks' status (`d4533ab`): both revisions signed off again with `--record`
+and with `--release`, every figure in the table below came out equal,
+`runs/signoff.csv` equal byte for byte and the layout pictures equal. The
+table's figures are REL15's, repeated by REL16 at `857c8c9`.
 Release 1.2 is still not made: A0 keeps 146.6 ps of the 150 ps reserve through
 `hold_s` (K8), the first ECO route took two tries, everything but the register
 files is 0.013 mW above release 1.1's, and B1 is 1.03% below A0, where 1% was
@@ -231,14 +237,22 @@ Closed:
   it arrives 6.6 ps after `forward_s` (REL14 190 ps) and B1 keeps 98.4 ps
   through `hold_s` (REL14 -37.4 ps); both revisions of REL15 signed off with
   `--record`.
+- Every recipe of the Makefile runs in bash with `pipefail`, so a check
+  piped into `grep` keeps its own status; the respin-net check stops
+  synthesis and has a negative target in CI (`d4533ab`, REL16 in
+  `runs/rel16_repeat.rst`).
 
 Open:
 
 - Release 1.2 is not made. In REL15, A0 keeps 146.6 ps through `hold_s`
   against the 150 ps reserve (review row K8; 104.7 ps before the ECO), and
-  the first ECO route took two tries (DRT-1231 on a scan-enable pin). A new
-  release run is needed once A0 keeps the reserve, with the views of that
-  run.
+  the first ECO route took two tries (DRT-1231 on a scan-enable pin); REL16
+  gave the same. Its ECO reports point at the cause: the first round's setup
+  repair split a load on the `hold_s` path with a hold delay cell
+  (`HB1xp67`, 83.5 ps once routed), which the ECO releases from dont_use
+  for its hold repairs; the second round resized it and stopped 4 ps short. No fix has
+  been tried. A new release run is needed once A0 keeps the reserve, with the
+  views of that run.
 - B1's power is 1.03% below A0's in REL15 (with the 0.05 mW addition a
   register file; 2.3% without), outside the 1% asked, because B1 forwards
   only from the own source and so reads the data register files less often
