@@ -129,3 +129,20 @@ The make ended at 21:34:31 UTC with a failing status from one of our own
 checks alone, ``check-reserve-final`` (K8); ``check-macro-floor`` on B1,
 which failed in REL15's make before ``bb814f7``, passed. From its start it
 took 4 h 50 min, without a stop.
+
+In the same clone, after the make: ``make views THREADS=12`` wrote every view
+of both revisions (21:34 to 21:53 UTC). The clock crossing was met in all 36
+checks of each revision at SS, TT and FF with the ``axi_clk`` pin 20 ps
+ahead of, level with and behind ``clk``; the worst of each is hold from
+``axi_clk`` to ``clk`` at FF with the pin 20 ps ahead, +7.3 ps, as in REL15.
+``make check-view-sdc`` read the six view SDCs of each revision alone with
+the view netlist and passed, and ``check-view-sdc-negative`` passed for both.
+``make b1-mask-diff`` found the same 13 masks changed, M1 to M7 and V1 to V6,
+and no front-end layer; ``b1-mask-diff-negative`` passed. The script ended at
+22:01:24 UTC.
+
+What REL16 leaves open
+----------------------
+
+Everything that REL15 left open (``runs/release_1_2.rst``), K8 first: the mend
+changed no result, and release 1.2 stays unmade.
