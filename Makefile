@@ -19,7 +19,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/waxwing/base
 RTL := $(sort $(wildcard rtl/*.v))
 SETUP := flow/setup.tcl flow/targets.tcl flow/respin_reserve.tcl flow/respin_same_source.tcl constraints/func.sdc
 
-.PHONY: all signoff-a0 signoff-b1 signoff-release pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci check-respin-nets check-respin-nets-negative model bench clean FORCE
+.PHONY: all signoff-a0 signoff-b1 signoff-release pictures eco check-reserve check-reserve-final check-reserve-negative ci bench-ci check-xcheck check-xcheck-final check-xcheck-negative check-scan check-scan-final check-scan-negative synth floorplan place cts route gds signoff check-layout check-layout-negative check-cts check-clock check-clock-negative check-ci-final flow-ci check-floorplan check-floorplan-negative check-ci check-respin-nets check-respin-nets-negative check-axi-reset model bench clean FORCE
 
 all: gds
 
@@ -487,6 +487,11 @@ check-macro-floor-negative:
 	  { cat $(FLOOR_CHECKS)/check.log; echo "FAIL  check_macro_floor failed for another reason"; exit 1; }
 	@echo "ok    check_macro_floor rejects a macro at 1.5 mW"
 
+# The AXI4-Lite reset bench alone, in Verilator. The sign-off runs it as an extra bench in its coverage
+# and mutant checks, and its faults check plants tests/faults/axi_write_request_reset.patch and calls this.
+check-axi-reset:
+	THREADS=$(THREADS) scripts/axi_reset_bench.sh
+
 # Entry points kept by other parts of the project
 model:
 	bash model/murphi/run.sh
@@ -494,10 +499,11 @@ model:
 bench:
 	signoff run signoff/waxwing.toml --only lock,design,bench
 
-# The test command that CI runs: the lock, the testbench with its coverage and mutants, the B1 bench on
-# the patched RTL and its cases on A0, and the flow through placement
+# The test command that CI runs: the lock, the testbench with its coverage and mutants (the extra bench
+# among them), the planted faults, the B1 bench on the patched RTL and its cases on A0, and the flow
+# through placement
 bench-ci:
-	signoff run signoff/waxwing.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/waxwing.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci
 
 ci:
 	@status=0; \

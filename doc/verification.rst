@@ -47,6 +47,48 @@ expected order. The eleven runs are listed in ``design.json``.
    * - ``+test=stress +seed=2``
      - dense traffic on few blocks with slow readies and commits alongside
 
+AXI4-Lite reset bench
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench in ``tb/`` is locked: the sign-off's lock check compares it, so
+it takes no new case. ``tests/bench/waxwing_axi_reset_tb.sv`` is a second
+bench of the same top, named in ``signoff/waxwing.toml`` as an
+``[[extra_bench]]`` with the one run ``+test=axi_reset``. The sign-off runs it
+in its coverage and mutant checks (part of ``make ci``), where a failing run
+fails both checks, and ``make check-axi-reset`` builds and runs it alone in
+Verilator. It counts towards coverage and mutants only outside a release,
+where the bench in ``tb/`` alone binds.
+
+It checks *Interface* (Resets) with a master that is reset with the AXI side
+and so forgets its access. The fall of ``axi_rst_n`` is swept over one write
+to ``SHADOW_VALUE_LO`` and one read of ``ID``, from 8 ``clk`` cycles before
+the access is offered to 7 after, with the pin low for 12 cycles. For 16
+cycles after the release, any write or read response fails the run, since
+nothing is outstanding. An access answered before the reset acted must have
+answered ``OKAY`` (with ``ID``'s value for the read). Then a write of a new
+value to ``SHADOW_VALUE_LO`` must answer ``OKAY`` and a read must return it,
+and ``ID`` must read its value. A forgotten write may or may not have reached
+the core, which the ports cannot tell, so the register is written again
+before it is read. The core side is idle throughout. On the RTL of this
+commit the run makes 129 accesses, and 24 of the 32 swept ones are forgotten
+at the reset (``make check-axi-reset``).
+
+The bench in ``tb/`` offers an access again after an AXI reset. A response
+that the AXI side sends after the reset for an access from before it is then
+taken as the answer to the repeated access (in the run ``reset_axi``, two
+cycles after its acceptance instead of six), and a repeated write carries the
+value of the first, which had reached the core. So the AXI reset leaving
+``write_request`` set (``rtl/waxwing_axi_regs.v``, the AXI reset branch of the
+write channel) passed every run there. This bench fails on it, with ``AXI
+write response with no write outstanding`` at the two sweep steps at which the
+reset meets the request, and so do the sign-off's coverage and mutant checks
+through it. ``tests/faults/axi_write_request_reset.patch`` plants that change,
+and the sign-off's faults check requires ``make check-axi-reset`` to fail on
+it with that message (``[[fault]]`` in ``signoff/waxwing.toml``, run by ``make
+ci``). The same change on the read channel's ``read_request`` fails the run
+too, with ``AXI read response with no read outstanding``; that copy is not
+kept.
+
 Results
 -------
 
@@ -97,7 +139,17 @@ Known weaknesses
 * A window class passes if it matches any version in force between acceptance
   and departure. Only a mix of two versions is caught.
 * An AXI write lost and one applied at an AXI reset look alike, because the
-  bench repeats the access.
+  bench in ``tb/`` repeats the access and the AXI4-Lite reset bench writes the
+  register again before it reads it.
+* The bench in ``tb/`` takes a response that comes after an AXI reset as the
+  answer to the access that it offers again. Only the AXI4-Lite reset bench,
+  whose master forgets its access, fails on a response left from before the
+  reset, and it does not count at a release.
+* The four-state reset simulation (``make check-xcheck``) makes no AXI access
+  after the reset. Run in Icarus Verilog, the AXI4-Lite reset bench shows that
+  a ``write_request`` without its AXI reset starts unknown and leaves every
+  write unanswered; the four-state simulation does not, since it only watches
+  the handshake outputs with every input idle.
 * ``CROSS_SOURCE_FORWARDS`` saturation and the counter limit of 1023 on more
   than one source are not reached.
 * The scan-mode case checks normal operation with ``scan_mode`` at 1. It does

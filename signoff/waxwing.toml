@@ -21,6 +21,21 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# An AXI4-Lite reset swept over every cycle of one write and one read, with a master that forgets its
+# access at the reset (tests/bench/waxwing_axi_reset_tb.sv). The testbench in tb/ offers its access again
+# after an AXI reset, so a response left over from before the reset looks like the answer to it there.
+[[extra_bench]]
+top = "waxwing_axi_reset_tb"
+files = ["tests/bench/waxwing_axi_reset_tb.sv"]
+plusargs = ["+test=axi_reset"]
+
+# The AXI reset leaves write_request as it was. The bench above then sees a write response after the
+# reset, which make check-axi-reset runs alone.
+[[fault]]
+patch = "tests/faults/axi_write_request_reset.patch"
+command = "make check-axi-reset"
+says = "AXI write response with no write outstanding"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -202,6 +202,13 @@ Closed:
   models' findings and the timing plan brought up to the routed runs.
 - RTL of every unit at full size, frozen, and the self-checking testbench of
   eleven runs. Mutants catch 30 of 30 drawn and 19 of 20 in control logic.
+- An AXI4-Lite reset bench beside the locked one (`tests/bench/`, an extra
+  bench of the sign-off's coverage and mutant checks, and `make
+  check-axi-reset`): the AXI reset swept over a write and a read with a master
+  that forgets its access, so that a response left from before the reset
+  fails. It catches the AXI reset that leaves `write_request` set, which
+  passed every run of the bench in `tb/`; the sign-off's faults check plants
+  that change in CI (`doc/verification.rst`).
 - Two Murphi models (`make model`).
 - Constraints by mode and our own flow from synthesis to GDS, which repeats
   exactly from a clean checkout through the global route (D1), with a timing
@@ -267,7 +274,9 @@ Open:
   derates of two clock paths that share only the root take about 20 ps at
   FF. The port skew limit leaves no room to clock those registers earlier.
 - One surviving mutant (104) and the bench weaknesses in
-  `doc/verification.rst`, B1's among them.
+  `doc/verification.rst`, B1's among them. The AXI4-Lite reset bench does not
+  count at a release, where the locked bench in `tb/` alone binds, and B1's
+  configuration (`signoff/waxwing_b1.toml`) does not name it yet.
 
 ## Using it
 
@@ -277,8 +286,9 @@ and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants in `signoff`, the B1 bench, then synthesis through placement with the floorplan, respin-net and reserve checks, each with its negative, and `signoff run --early` |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants (with the AXI4-Lite reset bench) and the planted faults in `signoff`, the B1 bench, then synthesis through placement with the floorplan, respin-net and reserve checks, each with its negative, and `signoff run --early` |
 | `make bench` | lock, design and testbench only |
+| `make check-axi-reset` | the AXI4-Lite reset bench (`tests/bench/`) alone in Verilator; the sign-off's faults check requires it to fail on `tests/faults/axi_write_request_reset.patch` |
 | `make place` | synthesis, floorplan, scan, power grid, placement, spares |
 | `make model` | both protocol models and their counterexample variants |
 | `make check-scan`, `make check-xcheck` | our own scan shift simulation and four-state reset simulation, each with a `-negative` target that must fail |
